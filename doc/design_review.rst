@@ -1,0 +1,97 @@
+.. ===========================================================================
+.. design_review.rst : faults found in the plan and their fixes
+.. ===========================================================================
+
+==========================
+mallee-DSF design review
+==========================
+
+Before design work the plan of mallee-DSF was reviewed by readers who had no
+part in it and were given only the requirements and the plan. They worked
+concrete cases through it, recomputed its budgets, and reported only the
+faults that they could show with a failing case. A second reading of the same
+kind added R12 and R13. The findings are listed below with the fix and the
+test or run that covers each. Section numbers refer to mallee-DSF
+specification and mallee-DSF interface.
+
+.. table:: Review findings
+
+   ==== ======================================== ======== ====================================== ============================
+   Id   Failing case                             Severity Fix                                    Covered by
+   ==== ======================================== ======== ====================================== ============================
+   R1   Set 0 had no earlier row in which to     high     A 128-cycle lead-in after START and    bench runs workload
+        fetch its first words, so every track             after an underrun. Words are read only (bit-exact from the first
+        sent a wrong first word. After a long             from a complete set, and no underrun   bit of set 0) and underrun
+        sender pause the prefetch read rows 13            is counted before the first strobe     (rows 13 to 15 unfilled at
+        to 15 before they were refilled, and              (specification 8.2, 8.3).              the prefetch)
+        stale words of set n-2 went out with
+        valid inner parity. START itself counted
+        as an underrun.
+
+   R2   The track output registers were on the   medium   Output registers on the free-running   bench run underrun (every
+        gated encoder clock, so in an underrun            core clock, at 0 while the track has   trk_data 0 and no strobe in
+        trk_data stayed at the last parity bit,           no row (specification 8.5).            the gap)
+        1 for about half the rows.
+
+   R3   A soft reset cleared the core's copy of  medium   COUNT held in the ring domain, and     bench run softreset (soft
+        the sent count but not the ring's, so             event sources reset by rst_n alone     reset in each cycle around a
+        COUNT after it depended on the count's            (specification 10, 11.3).              sent event, then a COUNT
+        parity, and a soft reset 2 to 4 cycles                                                   read)
+        after an increment lost it.
+
+   R4   The clear of a sticky overflow had no    medium   Sticky bits held in the ring domain,   bench run ring (clear with
+        way back to in_clk, so with in_clk                events carried without loss, the clear in_clk stopped, and event
+        stopped STATUS and fault stayed high. A           acting locally and the event winning   and clear in one ring cycle)
+        set and a clear in one cycle had no               (interface 7).
+        defined outcome.
+
+   R5   With 8 encoders, alternate byte slots    low      Encoder e serves the adjacent tracks   tests/unit_trk_enc_tb.sv
+        gave each track half its byte rate, and           2e and 2e+1, with one codeword update  (two tracks per encoder
+        pairing track t with t+8 put the two 640          every 4 cycles (specification 3).      against the model)
+        um apart.
+
+   R6   No SG13G2 output pad has a Liberty       high     sg13g2_IOPadOut16mA, whose delay       sign-off timing electrical
+        max_capacitance of 10 pF (2.1 to 9.7 pF           tables reach 15 pF, with the outside   items, every corner
+        over the corners), so the electrical              pad pins held to those tables
+        check fails on every output.                      (specification 13).
+
+   R7   With the output register beside its pad, medium   At least 0.5 ns of delay at the fast   placed timing (output hold
+        hold fails on the track bus against               corner between each track or ring      in func at slow and fast)
+        trk_clk (about -0.30 ns slow, -0.44 ns            output register and its pad
+        fast) and on ring_out against its -2.0            (specification 16.3).
+        ns minimum (about -0.17 ns fast).
+
+   R8   A die sized by the 23 west pads (2.48    medium   Height derived from the stack, 2.52 mm floorplan check (macro
+        mm) does not hold the bank stack (2.506           planned, and the channel height fixed  positions against the core)
+        mm with 190 um channels). At 2.52 mm              with the outline at RTL freeze
+        only 14 um is spare.                              (specification 14.1).
+
+   R9   Input sent at the break-even rate        medium   81.5% of in_clk cycles is stated as a  bench runs workload (no
+        underruns after 1 to 4 cycles of                  floor, not a sufficient rate, and the  underrun, one set every
+        completion jitter and never recovers.             workload sends whenever in_stall is    period over three sets) and
+                                                          low (specification 8.1).               gaps (random gaps near 85%)
+
+   R10  The column widths summed to 2,910 um,    low      Figures corrected, and the floorplan   per-bank read-path slack
+        short of the core, and the bank and               script scales the logic columns to the table, floorplan check
+        track wires were given as 900 um where            outline (specification 14.2, 14.4).
+        they are about 1.5 and 2.3 mm.
+
+   R11  The cell estimate left out the 208 tied  low      Ties at up to 8 loads, counted apart   first synthesis cell count
+        inputs of each macro (up to 1,664 tie             from the logic, and the clock gate     (by unit, ties and buffers
+        cells at one a load), and sg13g2_slgcp_1          instantiated in its wrapper            apart)
+        is dont_use in its Liberty.                       (specification 3).
+
+   R12  START, send sets 0 to 2, then stop. 128  high     SETS gives the run length. After the   bench run runlength
+        cycles before set 2 ends, set 3 is not            last set readout stops, RUN falls and
+        complete, so an underrun is counted and           no underrun is counted (interface 4.3,
+        fault rises although every set went out           5.2, specification 8.4).
+        without a gap. A host cannot tell a good
+        write from a bad one.
+
+   R13  Set n completes 100 cycles before the    high     After an underrun the lead-in starts   bench run late (completion
+        end of set n-1, after the decision                at the later of the completion of set  at several offsets in the
+        point. Its lead-in started at once,               n and the end of the last bit of set   last 128 cycles of a set)
+        while the tracks still sent the parity            n-1 (interface 4.2, specification
+        of n-1, off the word and byte phase, and          8.3).
+        could corrupt the last parity bits.
+   ==== ======================================== ======== ====================================== ============================

@@ -1,0 +1,325 @@
+.. ===========================================================================
+.. interface.rst : ports, registers and behaviour seen from outside
+.. ===========================================================================
+
+==========================
+mallee-DSF interface
+==========================
+
+mallee-DSF takes a compressed data stream on a 16-bit source-synchronous
+input bus, formats it into sub data sets protected by an RS(48,40) outer code
+and an RS(240,232) inner code, and sends the result on 16 serial tracks at one
+bit per core cycle. A serial register ring starts and observes it. This
+document states everything that can be seen at the pads and in the registers,
+fully enough to verify the chip from.
+
+1. Pads
+=======
+
+The chip has 65 bonded pads. The signal pads are listed below, with the
+clock that times each one.
+
+.. table:: Signal pads
+
+   ================ ===== ========== =============================================
+   Port             Dir   Clock      Function
+   ================ ===== ========== =============================================
+   in_data[15:0]    in    in_clk     input halfword
+   in_valid         in    in_clk     halfword transfer
+   in_clk           in    --         forwarded input clock, 100 MHz
+   in_stall         out   in_clk     hold request to the sender
+   trk_data[15:0]   out   trk_clk    track bits, one per core cycle
+   trk_clk          out   --         forwarded core clock, 100 MHz
+   trk_strobe       out   trk_clk    first bit of a sub data set
+   ring_clk         in    --         register ring clock, 100 kHz to 25 MHz
+   ring_in          in    ring_clk   ring frames in
+   ring_out         out   ring_clk   ring frames out
+   fault            out   ring_clk   OR of the sticky status bits
+   core_clk         in    --         core clock, 100 MHz (25 MHz in test modes)
+   rst_n            in    async      chip reset, active low
+   test_mode        in    static     1 selects the scan modes
+   scan_en          in    static     1 shifts the scan chains
+   ================ ===== ========== =============================================
+
+The supply pads are two IOVDD and two IOVSS pads on each of the west and east
+sides, and three VDD and three VSS pads on each of the north and south sides.
+Every output pad drives a 10 pF board load. The order of the pads along each
+side is given below, west and east from north to south, north and south from
+west to east.
+
+.. table:: Pad map
+
+   ====== ===================================================================
+   Side   Pads in order
+   ====== ===================================================================
+   west   in_data[15] in_data[14] in_data[13] IOVDD IOVSS in_data[12]
+          in_data[11] in_data[10] in_data[9] in_data[8] in_valid in_clk
+          in_stall in_data[7] in_data[6] in_data[5] in_data[4] in_data[3]
+          IOVDD IOVSS in_data[2] in_data[1] in_data[0]
+   east   trk_data[15] trk_data[14] trk_data[13] IOVDD IOVSS trk_data[12]
+          trk_data[11] trk_data[10] trk_data[9] trk_data[8] trk_clk
+          trk_strobe trk_data[7] trk_data[6] trk_data[5] trk_data[4]
+          trk_data[3] IOVDD IOVSS trk_data[2] trk_data[1] trk_data[0]
+   north  VDD VSS ring_clk ring_in VDD VSS ring_out fault VDD VSS
+   south  VDD VSS core_clk rst_n VDD VSS test_mode scan_en VDD VSS
+   ====== ===================================================================
+
+2. Data format
+==============
+
+A sub data set is 48 rows of 58 words of 64 bits. Rows 0 to 39 carry data and
+rows 40 to 47 carry the outer parity. The figures below fix the format.
+
+.. table:: Format
+
+   =========================== ==================================================
+   Item                        Value
+   =========================== ==================================================
+   bytes in, out per set       18,560 in (40 x 58 x 8), 23,040 out (48 x 480)
+   input word order            row-major, (0,0), (0,1) ... (0,57), (1,0) ... (39,57)
+   halfword order              first halfword of a word is bits 63:48
+   byte order in a word        byte 0 is bits 63:56
+   field                       GF(256), p(x) = x^8+x^4+x^3+x^2+1, alpha = 0x02
+   generator (both codes)      g(x) = (x+alpha^0)(x+alpha^1)...(x+alpha^7)
+   outer code                  RS(48,40) on byte lane k of column c, rows 0 to 39
+                               in order (row 0 highest degree); row 40+i holds
+                               remainder coefficient p(7-i)
+   inner code                  row byte j (0 to 463) is byte j mod 8 of word j/8;
+                               codeword A takes even j, B odd j, RS(240,232) each
+   row on a track              464 row bytes in order, then A.p7, B.p7, A.p6,
+                               B.p6 ... A.p0, B.p0: 480 bytes, 3,840 bits
+   bit order                   most significant bit of each byte first
+   track of a row              row r of sub data set n goes to track (r+n) mod 16;
+                               n counts from 0 at each START
+   rows per track and set      three, in increasing row order
+   period                      11,520 core cycles per sub data set
+   =========================== ==================================================
+
+The reference model in the repository computes the track bits from the input
+halfwords with exactly these rules.
+
+3. Input port
+=============
+
+3.1 Transfers
+-------------
+
+A transfer is a rising edge of in_clk at which in_valid is 1. in_data and
+in_valid are sampled on that edge and must be stable from 5.0 ns after the
+previous rising edge to 1.0 ns after this one, measured at the pins. Four
+transfers make one word, first halfword in bits 63:48. The word is written
+into an eight-word asynchronous FIFO, from which the core takes the words of
+a run in order.
+
+3.2 Stall and skid
+------------------
+
+in_stall changes only on rising edges of in_clk. It is 1 while the in_clk side
+is in reset, and otherwise 1 while the FIFO's free space, counted from the read
+pointer as seen in the in_clk domain and including the word being packed, is
+at or below the skid allowance. The sender synchronizes in_stall in its own
+time and may make at most 8 transfers after the rising edge at which in_stall
+rises, until it has seen in_stall fall again. A sender that keeps to this rule
+loses no data.
+
+3.3 Overflow
+------------
+
+When a word is complete and the FIFO is full, the word is dropped, the next
+transfer starts a new word, and STATUS.OVERFLOW is set. Transfers made while
+the in_clk side is in reset are ignored and set no flag.
+
+3.4 Words outside a run
+-----------------------
+
+Outside a run the core takes no words. Words sent before START wait in the
+FIFO, and in_stall rises once it fills, so data can be sent ahead of START.
+Words sent after the last sub data set of a run stay in the FIFO and begin
+the next run.
+
+4. Track outputs
+================
+
+4.1 Timing
+----------
+
+trk_clk is the core clock forwarded through an output pad of the same kind as
+the track pads. trk_data and trk_strobe change after a rising edge of trk_clk
+and are valid at the pins from 4.0 ns before the next rising edge until that
+edge. The receiver samples them on the rising edge of trk_clk.
+
+4.2 Sub data sets
+-----------------
+
+All 16 tracks run in lock step. trk_strobe is 1 in the first bit cycle of each
+sub data set and 0 otherwise. In that cycle every track sends the first bit of
+its first row, and each track then sends its three rows back to back, 11,520
+bits in all. A track holds 0 on trk_data while it has no row to send.
+
+Readout of sub data set 0 begins once set 0 is complete, that is, when the
+parity of its last input word has been written. A set is complete at most 32
+core cycles after the in_clk edge of its last transfer, where the core is
+already waiting for that word. A lead-in of 128 cycles, in
+which the first words are fetched, comes before the first bit, and the first
+bit follows the completion of the set by 128 to 192 core cycles.
+
+Set n+1 follows set n directly, 11,520 cycles after the strobe of set n, if it
+is complete when the last 128 cycles of set n begin. Otherwise there is an
+underrun: the tracks hold 0 after the last bit of set n, no strobe is given,
+STATUS.UNDERRUN is set, and readout of set n+1 starts with the lead-in at the
+later of two times, the completion of set n+1 and the end of the last bit of
+set n. The first bit then follows that time by 128 to 192 core cycles.
+
+4.3 End of a run
+----------------
+
+SETS holds the length of a run in sub data sets, with 0 for a run without
+end. When the set numbered SETS-1 has been sent, the tracks hold 0, CTRL.RUN
+falls, and no underrun is counted for the set that does not follow. A run of
+unlimited length ends only by a soft reset or rst_n, and the missing next set
+at the end of the data then counts as an underrun.
+
+4.4 Events
+----------
+
+COUNT is increased by one in the last bit cycle of each sub data set sent.
+
+5. Register ring
+================
+
+5.1 Frames
+----------
+
+ring_in is sampled and ring_out changes on rising edges of ring_clk. The line
+is 0 when idle. A frame is 24 bits, sent in the order below.
+
+.. table:: Ring frame
+
+   ======== ====== =========================================================
+   Bits     Field  Meaning
+   ======== ====== =========================================================
+   0        start  1
+   1        write  1 for a write, 0 for a read
+   2 to 5   addr   register address, most significant bit first
+   6 to 7   --     0
+   8 to 23  data   16 bits, most significant bit first
+   ======== ====== =========================================================
+
+The slave recognizes a frame when it samples a 1 while no frame is in
+progress, and takes the next 23 bits as the rest of it. The bit after bit 23
+may be the start of the next frame. ring_out repeats ring_in two ring_clk
+cycles later, bit for bit, with one change: in a read of an implemented
+register (addresses 0 to 3) the data field is replaced by the register's value
+as it was when bit 7 was sampled. A frame to any other address passes
+unchanged, and a write to it has no effect. A write takes effect one ring_clk
+cycle after bit 23 is sampled.
+
+5.2 Registers
+-------------
+
+The four registers are listed below. Bits that are not listed read 0 and
+ignore writes.
+
+.. table:: Registers
+
+   ===== ======== ====== ======================================================
+   Addr  Name     Bits   Function
+   ===== ======== ====== ======================================================
+   0     CTRL     0      write 1: START a run, if none is active and SRST is 0;
+                         read: RUN, 1 while a run is active
+   0     CTRL     1      SRST, soft reset, read and write
+   1     STATUS   0      OVERFLOW, sticky, write 1 to clear
+   1     STATUS   1      EMPTY, the FIFO is empty, read only
+   1     STATUS   2      UNDERRUN, sticky, write 1 to clear
+   2     COUNT    15:0   sub data sets sent since rst_n, wraps; a write loads it
+   3     SETS     15:0   run length in sub data sets, 0 for no end; read at START
+   ===== ======== ====== ======================================================
+
+fault is 1 one ring_clk cycle after either sticky bit is set, and 0 one cycle
+after both are clear. The core reports a sent set and an underrun at most once
+in 11,520 core cycles, and the ring samples each report within three ring_clk
+cycles, so ring_clk must not be slower than 100 kHz for every report to
+count. STATUS.EMPTY and CTRL.RUN reach the ring through
+synchronizers and lag the core by up to four ring_clk cycles.
+
+5.3 Starting a run
+------------------
+
+A write of CTRL with bit 0 set starts a run: the sub data set count n returns
+to 0, set 0 is filled into buffer half 0, and the core begins to take words
+from the FIFO. RUN reads 1 from the next frame on. A START while a run is
+active, while SRST is 1, or in the same write that sets SRST, is ignored.
+
+6. Resets
+=========
+
+6.1 rst_n
+---------
+
+rst_n is asserted asynchronously in every clock domain and released by a
+two-stage synchronizer in each. It must be held low for at least eight ring_clk
+cycles (320 ns) with all three input clocks running, which covers every
+synchronizer, pipeline and handshake in the chip. It returns every register
+to its reset value: the registers to 0, the FIFO to empty, the tracks and
+trk_strobe to 0, ring_out and fault to 0, and in_stall to 1.
+
+6.2 Soft reset
+--------------
+
+While CTRL.SRST is 1 the core and the in_clk side of the FIFO are held in
+reset: buffered data is discarded, a run in progress ends at once with the
+tracks at 0, and in_stall is 1. The ring and its registers are not reset.
+COUNT and the sticky bits keep their values, and neither a soft reset nor its
+end creates an event. A soft reset acts one ring_clk cycle after the end of
+the frame that writes it, and is held until a later write clears SRST, so it
+always lasts a whole frame (24 ring_clk cycles) or more. Its minimum length is
+eight ring_clk cycles.
+
+6.3 Leaving reset
+-----------------
+
+No port accepts a transfer while the logic behind it is in reset. After rst_n
+rises, the ring slave recognizes a start bit from the third rising edge of
+ring_clk on, and ignores ring_in before it. After rst_n rises or SRST is
+cleared, the input port accepts transfers from the first rising edge of in_clk
+after in_stall is seen at 0. A START is accepted in any frame after the reset
+has ended.
+
+7. Requests that meet
+=====================
+
+Where two requests can meet on one resource, the outcome is fixed as follows.
+
+.. table:: Outcomes
+
+   ========================================= ===================================
+   Case                                      Outcome
+   ========================================= ===================================
+   readout, parity read, parity write and    fixed slots of a four-cycle frame:
+   fill on one bank                          readout, parity read, fill, parity
+                                             write; readout never waits, fill
+                                             takes slot 2 or any slot whose bank
+                                             is idle, and waits otherwise
+   fill write and readout on one address     cannot occur: a set is read only
+                                             after it is complete, and a half is
+                                             refilled only after its readout ends
+   parity write and parity read of one       cannot overlap: the same column
+   column                                    recurs 58 words later
+   sticky event and write-one-to-clear in    the bit stays set
+   one ring cycle
+   COUNT write and a sent event in one       COUNT takes the written value plus
+   ring cycle                                one
+   START and SRST in one write               SRST acts, no run starts
+   START during a run                        ignored
+   ring access during a soft reset           served as usual; CTRL reads
+                                             SRST = 1 and RUN = 0
+   event during rst_n                        lost with the rest of the state
+   ========================================= ===================================
+
+8. Test modes
+=============
+
+With test_mode at 1 every register is clocked by core_clk at up to 25 MHz and
+every reset follows rst_n directly. scan_en at 1 shifts 16 scan chains. Chain
+i enters at in_data[i] and leaves at trk_data[i], whose last register is the
+output register of track i. The SRAMs are not in the chains.

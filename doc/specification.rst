@@ -1,0 +1,694 @@
+.. ===========================================================================
+.. specification.rst : architecture, floorplan and clocking of the chip
+.. ===========================================================================
+
+==========================
+mallee-DSF specification
+==========================
+
+mallee-DSF is the data set formatter of a 16-track archival tape drive. It
+sits between the compression chip and the write-channel chip, takes the
+compressed stream on a 16-bit source-synchronous bus, stores each sub data set
+in eight SRAM banks, adds an RS(48,40) outer code down each byte column, and
+sends each row with its RS(240,232) inner code on one of 16 serial tracks at
+one bit per core cycle. A serial register ring starts the chip and reports its
+state.
+
+The chip is built in IHP SG13G2 with a 100 MHz core clock. It holds about
+32,000 standard cells and eight RM_IHPSG13_1P_1024x64_c2_bm_bist macros inside
+a ring of 65 bonded pads, and is packaged in a 68-lead QFN. It is laid out and
+signed off flat as one level, mallee_dsf, with the supplies VDD, VSS, IOVDD
+and IOVSS. A hardened track encoder of about 1,000 cells would add views,
+antenna checks and a budget split at its boundary without shortening closure,
+so no unit is hardened.
+
+What can be seen at the pads and in the registers is specified in mallee-DSF
+interface. The figures marked below as first estimates will be replaced by the
+synthesis, placement or sign-off run that measures them. The outline of the
+die and the height of the bank channels are fixed at RTL freeze, and join the
+specification's limits then.
+
+1. Data flow
+============
+
+Data crosses the die from west to east. The input port packs halfwords into
+64-bit words in the in_clk domain and passes them into the core through an
+asynchronous FIFO. The fill controller writes each word into the frame buffer,
+and the outer encoder updates the eight parity words of the word's column by a
+read-modify-write across all eight banks. Once a sub data set is complete, the
+readout scheduler reads its rows word by word, the crossbar returns each word
+to the encoder of its track, and the encoder shifts the row out followed by
+its inner parity. The sequencer sets the bank access frame, owns the two
+halves of the buffer, and decides when each sub data set starts on the tracks.
+
+2. Data format
+==============
+
+The sub data set, both codes, the order of the input words and the order of
+bytes and bits on the tracks are defined in mallee-DSF interface, section 2.
+The reference model computes the track bits from the input halfwords by those
+rules, and the implementation adds nothing to them. Inside the core the 64-bit
+word is the unit of the buffer, the outer encoder and the readout, and word
+(r, c) is the word in row r and column c of a sub data set.
+
+3. Units and pipeline
+=====================
+
+The core, dsf_core, holds the units below, one module per file. The instance
+names are the ones that the floorplan queries. The cell counts are first
+estimates and will be replaced by the counts of the first synthesis.
+
+.. table:: Units of the core
+
+   ============ ================= ================ ======================================== ===========
+   Unit         Instance          Clock            Function                                 Cells
+   ============ ================= ================ ======================================== ===========
+   in_port      u_in_port         in_clk,          pad capture, halfword packing, 8-word          1,500
+                                  core_clk         asynchronous FIFO, stall
+   fill_ctrl    u_fill            core_clk         row and column counters, bank and                600
+                                                   address of each word, fill writes,
+                                                   outer-encoder requests
+   outer_enc    u_outer           core_clk, gated  RS(48,40) parity read-modify-write           4,500
+   bank_xbar    u_xbar            core_clk         per-bank arbiters, request and return        7,000
+                                                   crossbar, bank request and read-data
+                                                   registers (scopes g_bank[b])
+   sram_bank    u_bank_0 to       core_clk         one macro (u_sram) and its tied inputs    30 each,
+                u_bank_7                                                                     ties apart
+   rd_sched     u_rd_sched        core_clk         readout slot schedule, word address of         800
+                                                   each track
+   trk_enc      g_trk[e].u_trk    core_clk, gated  word buffer, two interleaved             1,000 each
+                                                   RS(240,232) parity registers, bit
+                                                   serializer
+   seq_ctrl     u_seq             core_clk         access frame, buffer halves, start,            600
+                                                   sub data set count, strobe, underrun,
+                                                   run end
+   ring_slave   u_ring            ring_clk,        frame shift, register file, crossings          800
+                                  core_clk         to the core
+   wrappers     various           all              sync_2ff, rst_sync, clk_gate, clk_mux          200
+   ============ ================= ================ ======================================== ===========
+
+With 16 track encoders the units add up to about 32,200 cells. TRACK_ENCODERS
+is the sizing parameter and may be 8 to 16. It is set after the first
+synthesis to the value whose count comes nearest 32,000 cells, and no unit is
+padded or cut to reach it. At 8, encoder e serves the adjacent tracks 2e and
+2e+1 in their readout slots 8e and 8e+4, and its parity datapath makes one
+codeword update every 4 cycles.
+
+Each macro has 208 inputs tied to a constant: the 143 BIST inputs low, and
+A_BM[63:0] and A_DLY high. With at most 8 loads on each tie cell there are
+about 26 for each macro, and they are counted apart from the logic when
+TRACK_ENCODERS is chosen. The clock gate wrapper instantiates sg13g2_slgcp_1,
+because its Liberty marks it dont_use and synthesis would not infer it.
+
+The units are pipelined for 100 MHz at the slow corner, with about 20 gate
+levels or fewer between registers. A wire of a millimetre or more, such as the
+flight from a bank to the crossbar, is given a whole cycle.
+
+4. Frame buffer
+===============
+
+The buffer holds two sub data sets, one in each half s. Word (r, c) of the sub
+data set in half s lives in bank (r+c) mod 8 at address {s, r[5:0], c[5:3]}.
+The map is a bijection on r < 48 and c < 58, because the bank supplies the
+three column bits that the address leaves out. In bank b, address {s, r,
+c[5:3]} holds the word whose c[2:0] is (b-r) mod 8, so the bank and the
+address give back s, r and c. Each bank spans 768 of its 1,024 addresses and
+holds 696 words. Any eight consecutive words of a row, and any eight
+consecutive words of a column, fall in eight different banks.
+
+Parity row 40+k of column c lies in bank (k+c) mod 8, since 40 is a multiple
+of 8. The eight parity words of a column therefore sit in eight different
+banks, and one read-modify-write touches each bank once.
+
+Sub data set n fills half n mod 2 while set n-1 is read out of the other.
+
+5. Bank access and arbitration
+==============================
+
+All banks see one repeating frame of four cycles, counted by seq_ctrl. Each
+slot has one owner, listed below, and readout and the outer encoder cannot
+meet on a bank.
+
+.. table:: Access slots
+
+   ==== ============================ ==========
+   Slot Owner                        Banks
+   ==== ============================ ==========
+   0    readout read                 one
+   1    outer-encoder parity read    all eight
+   2    fill write                   one
+   3    outer-encoder parity write   all eight
+   ==== ============================ ==========
+
+The arbiter of each bank grants readout first, then the outer encoder, then
+fill. A fill write takes slot 2, or slot 0 when no track reads that bank in
+it, and otherwise waits for the next frame. The outcome of each pair of
+requests that can meet is listed in mallee-DSF interface, section 7.
+
+The load on one bank for each sub data set is listed below.
+
+.. table:: Accesses of one bank per sub data set
+
+   ======================= ========= ===================================
+   Access                  Cycles    Origin
+   ======================= ========= ===================================
+   fill write                    290 2,320 input words over 8 banks
+   parity read                 2,320 one for each input word
+   parity write                2,320 one for each input word
+   readout read                  348 2,784 words over 8 banks
+   total                       5,278 of 11,520 cycles, 46%
+   ======================= ========= ===================================
+
+The 2,880 frames of a sub data set give 2,880 parity reads and as many writes
+for 2,320 words. Readout has 2,880 slots for 2,784 words. Track t owns slot 0
+of one frame in every 16, at cycle 4t of each 64-cycle round, which gives it
+180 slots for its 174 words.
+
+6. Read pipeline
+================
+
+A read is requested from a register at edge 0 and its data are back in the
+requester's register at edge 5, for any bank and any requester. This is the
+specification's bound of five cycles with no spare cycle, and the floorplan
+must meet it in time. The registers on the way are listed below.
+
+.. table:: Read pipeline
+
+   ===== ============================================ =======================================
+   Edge  Register                                     Place
+   ===== ============================================ =======================================
+   0     request                                      requester
+   1     bank request (address, controls,             channel, at the macro's input pins
+         write data)
+   2     request latched in the macro                 macro
+   3     bank read data                               channel, at the macro's A_DOUT pins
+   4     crossbar return (rotation, readout select)   central column
+   5     requester capture                            requester (track column for readout)
+   ===== ============================================ =======================================
+
+A write uses edges 0 to 2 of the same pipeline.
+
+7. Outer encoder
+================
+
+A slot is the cycle in which the macros latch a request, edge 2 of the read
+pipeline. For input word (r, c) the outer encoder reads the eight parity words
+of column c in slot 1 of frame f, rotates them by c mod 8 into row order,
+steps the eight byte-lane LFSRs once with the word's eight bytes, rotates the
+result back, and writes all eight words in slot 3 of frame f+1. For r = 0 the
+old parity is taken as zero, and the parity of the previous sub data set in
+that half needs no clearing.
+
+The read data reach the encoder three cycles after slot 1, the update is
+registered one cycle later, and that register is edge 0 of the write. At most
+two words are in flight. No bypass is needed, because a column comes back only
+58 words later. A sub data set is complete when the parity write of its word
+(39, 57) has been performed. The encoder's registers are gated while no word
+is in flight.
+
+8. Readout and track encoders
+=============================
+
+What the tracks show at the pins in each case below is specified in mallee-DSF
+interface, sections 4.2 and 4.3.
+
+8.1 Normal operation
+--------------------
+
+The 16 tracks run in lock step. Each track holds a current word, which shifts,
+and a next word, which its readout slot loads. A row lasts 60 rounds of 64
+cycles, 58 for its words and 2 for its 16 inner parity bytes. During the
+parity cycles of each row the track fetches the first two words of its next
+row, within a sub data set and from one sub data set to the next. The
+sequencer drives trk_strobe in the first bit cycle of each sub data set. Words
+are fetched only from a complete sub data set.
+
+The sequencer decides at the start of the parity cycles of the last rows of
+set n, 128 cycles before the set ends. If set n+1 is complete, its first words
+are fetched in those cycles and it follows set n directly.
+
+Set n+1 fills the half that held set n-1, and its fill starts only after the
+last read of set n-1. Until then the FIFO fills, and in_stall holds the
+sender. To follow directly, set n+1 must be complete within 11,392 cycles of
+the end of set n-1, which needs 9,280 transfers in 11,392 cycles, 81.5% of the
+in_clk cycles at 100 MHz. This rate is a floor and not a sufficient one,
+because a sender at that rate leaves no margin for the completion delay. The
+sustained workload sends whenever in_stall is low, and the FIFO keeps the
+margin that the lead-in of set 0 creates.
+
+8.2 Start and lead-in
+---------------------
+
+After START, set 0 has no previous row in whose parity cycles its first words
+could be fetched. Its readout begins with a lead-in of 128 cycles, with the
+track clocks running, in which each track fetches its first two words. The
+lead-in begins with the first 64-cycle round that starts at or after the
+completion of set 0, so that each track fetches in its assigned slots. No
+underrun is counted before the first strobe of a run.
+
+8.3 Underrun
+------------
+
+If set n+1 is not complete at the decision point, the sequencer records an
+underrun. The tracks finish set n, including its last parity bits, and then
+hold 0, and no strobe is given. The lead-in of set n+1 begins at the later of
+two times, the completion of set n+1 and the end of the last bit of set n,
+with the same alignment to the 64-cycle round as in section 8.2. A set that
+completes during the last 128 cycles of set n therefore waits for the end of
+set n, and the tracks keep the word and byte phase of set n until its last
+bit.
+
+8.4 End of a run
+----------------
+
+The run length is copied from SETS at START. When the set numbered SETS-1 has
+been sent, the sequencer makes no decision for a next set, readout stops, and
+run_active falls. No underrun is recorded at that point. With SETS at 0 the
+run has no end, and the sequencer decides for each set.
+
+8.5 Track encoders
+------------------
+
+A track encoder is clock-gated while it has no row. The 16 track output
+registers are on the free-running core clock, outside the gated encoders, and
+hold 0 while their track has no row. Each output register is placed beside its
+pad in the track column, with the hold delay of section 16.3 between them.
+
+9. Input port
+=============
+
+in_port captures in_data and in_valid in pad registers on in_clk, packs four
+halfwords into a word, and writes the word into an asynchronous FIFO of eight
+words with Gray-coded pointers. The core reads the head word as fifo_data,
+taken straight from the storage and qualified by the synchronized write
+pointer. fill_ctrl takes a word with fifo_pop.
+
+in_stall is an in_clk register. Its skid allowance is the smallest free space,
+in words, that holds the transfer made at the edge at which in_stall rises and
+the 8 transfers that mallee-DSF interface, section 3.2, allows after it, with
+the word being packed counted as used. Free space is counted from the
+synchronized read pointer, so it can only be understated.
+
+When a word completes into a full FIFO, the word is dropped and an overflow is
+reported to the ring. The report is a toggle of ovf_req, acknowledged by a
+toggle of ovf_ack. An overflow while a report is still unacknowledged merges
+into that report, and the sticky bit is set in either case.
+
+10. Register ring
+=================
+
+ring_slave shifts each frame through with a fixed delay and holds the
+registers CTRL, STATUS, COUNT and SETS of mallee-DSF interface, section 5. The
+sticky bits, COUNT and fault are ring_clk registers. A clear or a write acts
+where the bit is held and needs no path back to the clock of the event. The
+outcome when a clear or a write meets an event is given in mallee-DSF
+interface, section 7.
+
+START is a toggle in the ring domain. Its synchronized edge in the core domain
+captures SETS into a core register, and start_pulse follows one cycle later.
+The core and the in_clk side report each event to the ring through the
+crossings of section 11.4, and the registers that hold those reports are reset
+by rst_n alone, so a soft reset creates no event and loses none.
+
+11. Clocks, resets and modes
+============================
+
+11.1 Clocks
+-----------
+
+The clocks below are named as in the specification's limits.
+
+.. table:: Clocks
+
+   ========== ============================== ======================= =================================
+   Clock      Source                         Period                  Registers
+   ========== ============================== ======================= =================================
+   core_clk   pad core_clk                   10 ns, 40 ns in shift   core, macros, track outputs
+                                             and capture
+   in_clk     pad in_clk                     10 ns, asynchronous     in_port write side
+   ring_clk   pad ring_clk                   40 ns, asynchronous     ring_slave
+   trk_clk    generated at output port       10 ns                   none, reference of the track bus
+              trk_clk from core_clk,
+              divide by 1
+   ========== ============================== ======================= =================================
+
+trk_clk is core_clk forwarded through an output pad of the same cell as the
+track pads. The in_clk and ring_clk domains are clocked through clock
+multiplexers (u_in_clk_mux, u_ring_clk_mux), which select core_clk in the test
+modes.
+
+11.2 Modes
+----------
+
+The three modes below are set at the pads test_mode and scan_en.
+
+.. table:: Modes
+
+   ========= =========== ========= ==============================================
+   Mode      test_mode   scan_en   Clocking
+   ========= =========== ========= ==============================================
+   func      0           0         all three input clocks, each on its domain
+   shift     1           1         core_clk at 25 MHz clocks every register
+   capture   1           0         as shift, stuck-at capture at 25 MHz
+   ========= =========== ========= ==============================================
+
+11.3 Resets
+-----------
+
+rst_n is asserted asynchronously in every domain and released by a rst_sync of
+two registers in each. A rst_sync whose input also carries the soft reset is
+cleared by the AND of rst_n and the inverse of CTRL.SRST, which is a ring
+domain register. The five reset synchronizers are listed below.
+
+.. table:: Reset synchronizers
+
+   ================= ============== ================= ===============================================
+   Instance          Clock          Cleared by        Resets
+   ================= ============== ================= ===============================================
+   u_rst_core_hard   core_clk       rst_n             event sources (sent_toggle, underrun_toggle)
+                                                      and the core-side receivers of ring crossings
+   u_rst_core        core_clk       rst_n or SRST     the rest of the core, with the FIFO's read
+                                                      side and the track output registers
+   u_rst_in_hard     in_clk mux     rst_n             overflow report (ovf_req) and its
+                                                      acknowledge synchronizer
+   u_rst_in          in_clk mux     rst_n or SRST     pad capture, packer, FIFO write side, in_stall
+   u_rst_ring        ring_clk mux   rst_n             ring_slave
+   ================= ============== ================= ===============================================
+
+A soft reset therefore leaves the ring and the event sources untouched. In the
+test modes each rst_sync passes rst_n straight to its output through a kit
+multiplexer, so the soft reset has no effect and all resets follow rst_n. What
+each reset does at the pins, its minimum length, and when each port accepts
+its first transfer are specified in mallee-DSF interface, section 6.
+
+11.4 Crossings
+--------------
+
+The signals that pass between the three asynchronous clocks are listed below
+with its scheme.
+
+.. table:: Clock domain crossings
+
+   ============================ =========== =========== ===============================================
+   Crossing                     From        To          Scheme
+   ============================ =========== =========== ===============================================
+   FIFO write pointer, Gray     in_clk      core_clk    sync_2ff on each bit
+   FIFO read pointer, Gray      core_clk    in_clk      sync_2ff on each bit
+   FIFO words                   in_clk      core_clk    qualified by the synchronized write pointer
+   START                        ring_clk    core_clk    toggle, sync_2ff and edge detector
+   SETS                         ring_clk    core_clk    captured on the synchronized START edge
+   soft reset (CTRL.SRST)       ring_clk    core_clk,   reset scheme through u_rst_core and
+                                            in_clk      u_rst_in, asynchronous assertion and
+                                                        synchronized release
+   rst_n                        pad         every       reset scheme, one rst_sync per reset
+                                            domain
+   sub data set sent            core_clk    ring_clk    toggle (sent_toggle), sync_2ff
+   underrun                     core_clk    ring_clk    toggle (underrun_toggle), sync_2ff
+   overflow                     in_clk      ring_clk    toggle (ovf_req), sync_2ff, with an
+                                                        acknowledge
+   overflow acknowledge         ring_clk    in_clk      toggle (ovf_ack), sync_2ff in in_port
+   run active                   core_clk    ring_clk    level (run_active), sync_2ff
+   FIFO empty                   core_clk    ring_clk    level (fifo_empty), sync_2ff
+   ============================ =========== =========== ===============================================
+
+The sent and underrun toggles change at most once in a sub data set (115.2
+us), and need no acknowledge while the ring clock period is well below that.
+A ring clock slower than about 9 kHz could miss one of these events, so the
+interface sets the lowest ring clock at 100 kHz. Overflows
+can follow each other faster than the ring samples, so that report has an
+acknowledge and merges the overflows that arrive while it is outstanding.
+Apart from the reset synchronizers, all synchronizers are sync_2ff wrappers.
+
+Each path between the asynchronous clocks is held under a maximum delay of one
+core_clk period and left out of the hold check. For the FIFO words this bound
+keeps the data settled before the write pointer that qualifies them has passed
+its synchronizer. Every multicycle or false path within one clock has a proof
+or a testbench assertion. In the test modes all domains run on core_clk, and
+these paths are timed as ordinary paths of that clock.
+
+12. Scan
+========
+
+All registers are scan registers. Scan is inserted in the layout flow, where
+the flip-flops are swapped to sg13g2_sdfrbp_1 after the floorplan and stitched
+by location after a first global placement. There are 16 chains of about 550
+registers. Chain i enters at pad in_data[i] and ends in the output register of
+track i, whose Q drives pad trk_data[i] in all modes. A lockup latch
+(sg13g2_dllrq_1) is placed where a chain passes between clock branches, and no
+chain ends on the first stage of a synchronizer.
+
+The clock gates are sg13g2_slgcp_1 with their test enable on scan_en, which
+lets the gated registers shift. The macros are outside the chains and their
+BIST ports are tied off.
+
+13. Pads
+========
+
+The order of the pads along each side is given in mallee-DSF interface,
+section 1. The pad cells are listed below.
+
+.. table:: Pad cells
+
+   ===================== ======= ===================================================
+   Cell                  Count   Pads
+   ===================== ======= ===================================================
+   sg13g2_IOPadIn        24      in_data[15:0], in_valid, in_clk, ring_clk, ring_in,
+                                 core_clk, rst_n, test_mode, scan_en
+   sg13g2_IOPadOut16mA   21      in_stall, trk_data[15:0], trk_clk, trk_strobe,
+                                 ring_out, fault
+   sg13g2_IOPadIOVdd     4       two on the west side, two on the east side
+   sg13g2_IOPadIOVss     4       two on the west side, two on the east side
+   sg13g2_IOPadVdd       6       three on the north side, three on the south side
+   sg13g2_IOPadVss       6       three on the north side, three on the south side
+   sg13g2_Corner         4       corners
+   ===================== ======= ===================================================
+
+The signal pads are instantiated in mallee_dsf as u_pad_<port>, or as
+g_in_data[i].u_pad and g_trk_data[i].u_pad for the buses. The supply pads
+carry fixed instance names and are kept through synthesis. Their supply pins
+are left open in the netlist and joined in the layout.
+
+Every output drives the board load of mallee-DSF interface, section 1. No
+output pad of the kit has a Liberty max_capacitance that large (2.1 to 9.7 pF
+over the corners), but the delay tables of sg13g2_IOPadOut16mA reach 15 pF.
+The outputs therefore use that cell, and the sign-off configuration holds the
+outside pad pins to the range of its delay tables instead of the
+max_capacitance attribute. At the board load it takes about 4.2 ns at the slow
+corner, against about 4.0 ns for sg13g2_IOPadOut30mA. The track budget is
+measured against trk_clk, which leaves through the same cell, so the 30 mA
+cell would gain almost nothing and would add switching noise on the IO supply.
+Inputs use sg13g2_IOPadIn and are constrained by an input transition, not a
+driving cell.
+
+14. Floorplan
+=============
+
+14.1 Outline
+------------
+
+The height of the die follows from the bank stack, which is the same in both
+bank columns. The core starts 370 um inside each edge of the die (140 um of
+bond pad and seal-ring offset, 180 um of pad and 50 um of core ring). The
+stack is listed below from south to north.
+
+.. table:: Die height
+
+   ========================================= ============
+   Item                                      Height (um)
+   ========================================= ============
+   offset, pad and core ring at the south          370.00
+   halo                                             10.00
+   macro, MX                                       336.46
+   channel                                         190.00
+   macro, R0                                       336.46
+   two halos between the backs of two macros        20.00
+   macro, MX                                       336.46
+   channel                                         190.00
+   macro, R0                                       336.46
+   halo                                             10.00
+   offset, pad and core ring at the north          370.00
+   total                                         2,505.84
+   ========================================= ============
+
+A die 2.52 mm high is planned, which leaves 14.16 um. The 23 pads of the west
+side need only 2.48 mm (23 x 80 um of pads, two 180 um corners and 140 um of
+offset at each end), so the bank stack and not the pad ring sets the height.
+The core is 1.78 mm high.
+
+The width is chosen for 56% utilization, counted as cells, taps and macros
+over the core. The macros cover 2.11 mm2 and the cells about 0.95 mm2 (a first
+estimate). The core then needs about 5.46 mm2, and at 1.78 mm of height it is
+about 3.07 mm wide. The die is then about 3.8 x 2.52 mm. The width is set from
+the first synthesis, and the outline is fixed at RTL freeze.
+
+14.2 Columns
+------------
+
+The core holds five columns from west to east, in the order of the data flow.
+Their widths are listed below.
+
+.. table:: Core columns
+
+   ==================== =============== ======================================================
+   Column               Width           Contents
+   ==================== =============== ======================================================
+   input strip          about 150 um    in_port, beside the west pads
+   west bank column     805 um          banks 0 to 3, 784.48 um of macro and two 10 um halos
+   central column       about 500 um    bank_xbar, outer_enc, fill_ctrl, rd_sched, seq_ctrl,
+                                        and ring_slave at the north end
+   east bank column     805 um          banks 4 to 7
+   track column         about 650 um    trk_enc units stacked in the order of the east pads
+   ==================== =============== ======================================================
+
+The columns add up to 2,910 um, about 160 um short of the core width. The
+floorplan script scales the three logic columns to fill the core width, and
+their widths are first figures to be refined from the first placements before
+the outline is fixed. Units are held to their columns by placement regions
+found by hierarchy query.
+
+14.3 Bank columns and channels
+------------------------------
+
+In orientation R0 all pins of a macro are on its south edge. From south to
+north each bank column holds its macros in the orientations MX, R0, MX and R0,
+so the first two face one channel with their pin edges, the last two face the
+other, and the middle two stand back to back. Each macro has a halo of 10 um.
+
+Because the macros block Metal1 to Metal4, about 1,100 bank address, data and
+control wires reach the central column through the channels and over the
+macros on Metal5. The channels hold only each bank's request and read-data
+registers (u_xbar scopes g_bank[b]), placed along the macro's pins, and the
+wires that pass through. The readout bus of 64 bits and its load strobes
+crosses the east bank column in its channels to the track column, and the FIFO
+words cross the west bank column in its channels.
+
+14.4 Wire lengths
+-----------------
+
+The longest bank path runs about 1.5 mm from the farthest pin, A_DOUT[0] of a
+west bank, to the crossbar. The readout path runs about 2.3 mm from the
+crossbar to the farthest track. Each has a full cycle in the read pipeline
+(edges 3 to 4 and 4 to 5). Both lengths are first estimates from the column
+widths, and the per-bank table of read-path slack names the farthest bank once
+the design is placed.
+
+15. Power
+=========
+
+VDD is 1.2 V and IOVDD 3.3 V. The core ring and the straps of the grid are on
+TopMetal1 (vertical) and TopMetal2 (horizontal), fed from the six VDD and six
+VSS pads of the north and south sides. The standard-cell rails are on Metal1.
+Metal5 straps cross each macro's Metal4 pins VDD!, VDDARRAY! and VSS! and rise
+to TopMetal1. Signals use Metal1 to Metal5 and share Metal5 with these straps.
+
+The figures below are first estimates. They will be replaced by the figures of
+the sign-off run, with the activity of the sustained workload.
+
+.. table:: Power, first estimates
+
+   ========================= ================= ==============================================
+   Item                      Estimate          Basis
+   ========================= ================= ==============================================
+   macros                    about 40 mW       118 pJ an access at the typical corner of the
+                                               macro datasheet, each bank busy 46% of cycles
+   logic and clock           40 to 80 mW       about 32,000 cells and their clock tree
+                                               at 100 MHz
+   VDD current               up to 100 mA      at 1.2 V
+   ========================= ================= ==============================================
+
+The macro figure rests on a typical-only power model and is an estimate. The
+static drop limit is 3% of VDD, 36 mV, on each of VDD and VSS. Because the
+chip is signed off flat, the whole limit belongs to its one grid. The grid
+keeps within the DC current limits of the technology LEF.
+
+16. Timing budgets
+==================
+
+16.1 Corners and margins
+------------------------
+
+Timing is signed off at the slow corner (1.08 V, 125 C) for setup and hold,
+and at the fast corner for hold, with 5% OCV. Each clock carries 0.3 ns of
+setup and 0.05 ns of hold uncertainty.
+
+16.2 Port budgets
+-----------------
+
+The port budgets below are measured at the pins. Windows given in mallee-DSF
+interface are referred to there.
+
+.. table:: Port budgets
+
+   ========================= ================ ============ ==================================================
+   Ports                     Modes            Reference    Budget
+   ========================= ================ ============ ==================================================
+   in_data[*], in_valid      func             in_clk       window of mallee-DSF interface, section 3.1
+   in_stall                  func             none         maximum delay of one in_clk period from its
+                                                           register, since the sender synchronizes it
+   trk_data[*], trk_strobe   func             trk_clk pin  window of mallee-DSF interface, section 4.1
+   ring_in                   func             ring_clk     input delay 2.0 ns min, 16.0 ns max
+   ring_out, fault           func             ring_clk     output delay 28.0 ns max (12 ns clock to out),
+                                                           -2.0 ns min (2 ns hold of the next device)
+   all inputs                shift, capture   core_clk     input delay 1.0 ns min, 10.0 ns max
+   all outputs               shift, capture   core_clk     output delay 0.0 ns min, 10.0 ns max
+   ========================= ================ ============ ==================================================
+
+16.3 Hold at the pads
+---------------------
+
+Hold at the output pads binds before any repair. Data and trk_clk each pass an
+output pad at the board load, each with a separate 5% derate, and the ring
+outputs must hold 2 ns past their clock. The first estimates, taken from the
+pad Liberty before placement, are listed below.
+
+.. table:: Output hold before repair, first estimates
+
+   ============================== ========= ==============
+   Path                           Corner    Hold slack
+   ============================== ========= ==============
+   track bus against trk_clk      slow      about -0.30 ns
+   track bus against trk_clk      fast      about -0.44 ns
+   ring_out against its minimum   fast      about -0.17 ns
+   ============================== ========= ==============
+
+At least 0.5 ns of delay at the fast corner is therefore planned between each
+track and ring output register and its pad. The setup slack of these paths is
+about 4.5 ns, which the delay does not threaten.
+
+16.4 SRAM read path
+-------------------
+
+The clock-to-A_DOUT delay of the macro is 7.27 ns at the slow corner. The
+edge-3 register is placed within about 50 um of each A_DOUT pin, and its clock
+must not arrive early against A_CLK. This leaves about 1.6 ns of slack, an
+estimate from the macro's Liberty model and abstract before placement. The
+macro's A_DIN and A_ADDR need about 1.05 and 0.85 ns of hold at the slow
+corner, so hold buffers are expected on the macro inputs. The other setup
+paths to watch are the flight from a bank to the crossbar and from the
+crossbar to a track (section 14.4).
+
+17. Figures and checks
+======================
+
+The figures below are first estimates, each replaced by the run named with it.
+
+.. table:: First estimates
+
+   ============================================ ===========================================
+   Figure                                       Replaced by
+   ============================================ ===========================================
+   cell counts by unit, cell area               first synthesis cell count
+   core width, column widths                    first placements, fixed at RTL freeze
+   wire lengths of the read path                per-bank table of read-path slack
+   read-path slack, output hold slack           placed timing, then sign-off timing
+   power, current and static drop               sign-off run with the workload activity
+   ============================================ ===========================================
+
+The sustained workload run prints FIGURE subset_cycles, the longest interval
+between trk_strobe pulses over three sub data sets, and FIGURE underruns. The
+specification's limits hold them to the period of mallee-DSF interface,
+section 2, and to zero. The project's own scripts measure what the sign-off
+command does not: utilization, pad sides and order, macro orientation and
+halos, routing layers, the scan chains by a shift simulation, four-state
+outputs after reset, grid current density, and the table of read-path slack
+per bank with the farthest bank named.
