@@ -1,0 +1,19 @@
+// ============================================================================
+// clk_gate.sv : integrated clock gate cell
+// ============================================================================
+
+module clk_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic scan_en,
+  output logic gclk
+);
+
+  sg13g2_slgcp_1 u_icg (
+    .GATE (enable),
+    .SCE  (scan_en),
+    .CLK  (clk),
+    .GCLK (gclk)
+  );
+
+endmodule
