@@ -1,0 +1,99 @@
+#==============================================================================
+# pnr.mk  Floorplan, power grid, scan and placement stages
+#==============================================================================
+
+include tools/tools.mk
+
+PNR_DIR       := build/pnr
+PNR_REPORTS   := $(PNR_DIR)/reports
+PNR_NETLIST   ?= build/synth/mallee_dsf.synth.v
+PNR_SDC       ?= constraints/func.sdc
+PNR_SDC_FILES := $(PNR_SDC) constraints/common.sdc
+PNR_SETTINGS  := flow/settings.tcl mk/pnr.mk tools/tools.mk
+PNR_ENV       := DESIGN_NETLIST=$(PNR_NETLIST) DESIGN_SDC=$(PNR_SDC) PNR_DIR=$(PNR_DIR)
+
+# Pictures and checks use open tools
+PICTURE_TOOL  ?= openroad -exit
+PYTHON        ?= python3
+
+#------------------------------------------------------------------------------
+# Stage inputs
+#------------------------------------------------------------------------------
+
+FLOORPLAN_INPUTS := $(PNR_NETLIST) $(PNR_SDC_FILES) $(PNR_SETTINGS) flow/floorplan.tcl
+PDN_INPUTS       := $(PNR_DIR)/floorplan.odb $(PNR_SETTINGS) flow/pdn.tcl
+SCAN_INPUTS      := $(PNR_DIR)/pdn.odb $(PNR_SETTINGS) flow/scan.tcl
+PLACE_INPUTS     := $(PNR_DIR)/scan.odb $(PNR_SDC_FILES) $(PNR_SETTINGS) flow/place.tcl flow/stitch.tcl
+
+#------------------------------------------------------------------------------
+# Content stamps
+#------------------------------------------------------------------------------
+
+# A stage runs again when the sums of its inputs change, whatever their dates.
+# The stamp is rewritten only then, so its date moves exactly with the content.
+define pnr_stamp
+	@mkdir -p $(@D)
+	@{ $(PNR_VERSION); sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+define pnr_run
+	@rm -f $@
+	$(PNR_ENV) $(PNR) flow/$(1).tcl > $(PNR_DIR)/$(1).log 2>&1 \
+	    || { tail -n 40 $(PNR_DIR)/$(1).log; exit 1; }
+	@grep -h '^[A-Z][a-z]*: ' $(PNR_DIR)/$(1).log || true
+endef
+
+$(PNR_DIR)/floorplan.sha256: pnr-stamp-always $(PNR_NETLIST)
+	$(call pnr_stamp,$(FLOORPLAN_INPUTS))
+
+$(PNR_DIR)/pdn.sha256: pnr-stamp-always $(PNR_DIR)/floorplan.odb
+	$(call pnr_stamp,$(PDN_INPUTS))
+
+$(PNR_DIR)/scan.sha256: pnr-stamp-always $(PNR_DIR)/pdn.odb
+	$(call pnr_stamp,$(SCAN_INPUTS))
+
+$(PNR_DIR)/place.sha256: pnr-stamp-always $(PNR_DIR)/scan.odb
+	$(call pnr_stamp,$(PLACE_INPUTS))
+
+pnr-stamp-always:
+
+#------------------------------------------------------------------------------
+# Stages
+#------------------------------------------------------------------------------
+
+$(PNR_DIR)/floorplan.odb: $(PNR_DIR)/floorplan.sha256
+	$(call pnr_run,floorplan)
+
+$(PNR_DIR)/pdn.odb: $(PNR_DIR)/pdn.sha256
+	$(call pnr_run,pdn)
+
+$(PNR_DIR)/scan.odb: $(PNR_DIR)/scan.sha256
+	$(call pnr_run,scan)
+
+$(PNR_DIR)/place.odb: $(PNR_DIR)/place.sha256
+	$(call pnr_run,place)
+	@cat $(PNR_REPORTS)/place_summary.rpt $(PNR_REPORTS)/place_read_path.rpt
+
+#------------------------------------------------------------------------------
+# Picture and check
+#------------------------------------------------------------------------------
+
+$(PNR_REPORTS)/place.png: $(PNR_DIR)/place.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=place PICTURE_FILE=$@ $(PNR_ENV) \
+	    $(PICTURE_TOOL) flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1 \
+	    || { tail -n 20 $(PNR_DIR)/picture.log; exit 1; }
+
+check-floorplan: $(PNR_DIR)/place.odb
+	$(PYTHON) checks/check_floorplan.py --def $(PNR_DIR)/place.def \
+	    --chains $(PNR_DIR)/scan_chains.txt --settings flow/settings.tcl
+
+test-floorplan-check:
+	$(PYTHON) -m pytest -q checks/test_check_floorplan.py
+
+.PHONY: floorplan pdn scan place pnr-picture check-floorplan test-floorplan-check pnr-stamp-always
+floorplan:   $(PNR_DIR)/floorplan.odb
+pdn:         $(PNR_DIR)/pdn.odb
+scan:        $(PNR_DIR)/scan.odb
+place:       $(PNR_DIR)/place.odb
+pnr-picture: $(PNR_REPORTS)/place.png
