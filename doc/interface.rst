@@ -114,8 +114,9 @@ a run in order.
 3.2 Stall and skid
 ------------------
 
-in_stall changes only on rising edges of in_clk. It is 1 while the in_clk side
-is in reset, and otherwise 1 while the FIFO's free space, counted from the read
+in_stall is 1 while the in_clk side is in reset. It rises at once when that
+reset is asserted, and otherwise changes only on rising edges of in_clk. Out
+of reset it is 1 while the FIFO's free space, counted from the read
 pointer as seen in the in_clk domain and including the word being packed, is
 at or below the skid allowance. The sender synchronizes in_stall in its own
 time and may make at most 8 transfers after the rising edge at which in_stall
@@ -161,12 +162,13 @@ parity of its last input word has been written. A set is complete at most 32
 core cycles after the in_clk edge of its last transfer, where the core is
 already waiting for that word. A lead-in of 128 cycles, in
 which the first words are fetched, comes before the first bit, and the first
-bit follows the completion of the set by 128 to 192 core cycles.
+bit follows the completion of the set by 128 to 192 core cycles. Seen at the
+pins, that is 128 to 224 core cycles after the last transfer of the set.
 
 Set n+1 follows set n directly, 11,520 cycles after the strobe of set n, if it
 is complete when the last 128 cycles of set n begin. Otherwise there is an
 underrun: the tracks hold 0 after the last bit of set n, no strobe is given,
-STATUS.UNDERRUN is set, and readout of set n+1 starts with the lead-in at the
+the underrun event is raised in the last bit cycle of set n, and readout of set n+1 starts with the lead-in at the
 later of two times, the completion of set n+1 and the end of the last bit of
 set n. The first bit then follows that time by 128 to 192 core cycles.
 
@@ -182,7 +184,10 @@ at the end of the data then counts as an underrun.
 4.4 Events
 ----------
 
-COUNT is increased by one in the last bit cycle of each sub data set sent.
+The core raises the sent event in the last bit cycle of each sub data set,
+and COUNT is increased by one for it. COUNT and STATUS.UNDERRUN take each
+event up to four ring_clk cycles after the core raises it, through the
+crossing into the ring clock.
 
 5. Register ring
 ================

@@ -1,0 +1,70 @@
+# =============================================================================
+# Makefile : build, checks and sign-off of mallee-DSF
+# =============================================================================
+
+PYTHON  ?= python3
+SIGNOFF ?= signoff
+CONFIG  := signoff/mallee_dsf.toml
+
+include mk/synth.mk
+include mk/pnr.mk
+
+.DEFAULT_GOAL := help
+
+# -----------------------------------------------------------------------------
+# Model and bench
+# -----------------------------------------------------------------------------
+
+.PHONY: model-test vectors bench
+model-test:
+	$(PYTHON) -m pytest -q model
+
+vectors:
+	$(PYTHON) model/gen_vectors.py
+
+bench:
+	$(PYTHON) tb/run_bench.py
+
+# -----------------------------------------------------------------------------
+# Sign-off runs
+# -----------------------------------------------------------------------------
+
+.PHONY: signoff-function signoff-early signoff-full
+signoff-function:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff_function
+
+signoff-early: place
+	$(SIGNOFF) run $(CONFIG) --early $(PNR_DIR)/place.def --out build/signoff_early
+
+signoff-full:
+	$(SIGNOFF) run $(CONFIG) --out build/signoff/mallee_dsf
+
+# -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+
+.PHONY: ci
+ci: model-test test-floorplan-check signoff-function place check-floorplan equiv-place signoff-early
+
+# -----------------------------------------------------------------------------
+# Help
+# -----------------------------------------------------------------------------
+
+.PHONY: help
+help:
+	@echo "make ci            model test, bench and mutants, flow to placement, proofs and checks"
+	@echo "make synth         synthesis to build/synth"
+	@echo "make place         floorplan, grid, scan and placement to build/pnr"
+	@echo "make signoff-full  the whole sign-off run on the finished layout"
+
+# -----------------------------------------------------------------------------
+# Placed netlist and its proof against the RTL
+# -----------------------------------------------------------------------------
+
+$(PNR_DIR)/place.v: $(PNR_DIR)/place.odb flow/netlist.tcl
+	$(PNR_ENV) NETLIST_STAGE=place $(PNR) flow/netlist.tcl > $(PNR_DIR)/netlist.log 2>&1 \
+	    || { tail -n 20 $(PNR_DIR)/netlist.log; exit 1; }
+
+.PHONY: equiv-place
+equiv-place: $(PNR_DIR)/place.v
+	$(EQUIV) $(PNR_DIR)/place.v $(RTL_FILES)

@@ -1,0 +1,58 @@
+# =============================================================================
+# mallee_dsf.toml : sign-off configuration of the flat chip
+# =============================================================================
+
+include = "signoff/mallee_dsf.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/synth/mallee_dsf.synth.v"
+def   = "build/pnr/final.def"
+gds   = "build/gds/mallee_dsf.gds"
+
+# -----------------------------------------------------------------------------
+# Corners, with the pad library beside the cells
+# -----------------------------------------------------------------------------
+[[corner]]
+name      = "slow_1p08V_125C"
+role      = "slow"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name      = "typ_1p20V_25C"
+role      = "typical"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name      = "fast_1p32V_m40C"
+role      = "fast"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/capture.sdc"]
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+# -----------------------------------------------------------------------------
+# Output pads
+# -----------------------------------------------------------------------------
+[[timing.macro_pin]]
+name   = ["g_trk_data*.u_pad/pad", "u_pad_trk_clk/pad", "u_pad_trk_strobe/pad",
+          "u_pad_in_stall/pad", "u_pad_ring_out/pad", "u_pad_fault/pad"]
+reason = "the board's 10 pF lies above the output pads' Liberty max_capacitance but within their delay tables"
