@@ -114,9 +114,11 @@ a run in order.
 3.2 Stall and skid
 ------------------
 
-in_stall is 1 while the in_clk side is in reset. It rises at once when that
-reset is asserted, and otherwise changes only on rising edges of in_clk. Out
-of reset it is 1 while the FIFO's free space, counted from the read
+in_stall changes only on rising edges of in_clk, with one exception: rst_n
+sets it to 1 at once. A soft reset raises it at the first rising edge of
+in_clk after the soft reset begins, and it stays 1 until the in_clk side has
+left reset. Transfers made while the in_clk side is in reset are ignored
+whatever in_stall shows. Out of reset it is 1 while the FIFO's free space, counted from the read
 pointer as seen in the in_clk domain and including the word being packed, is
 at or below the skid allowance. The sender synchronizes in_stall in its own
 time and may make at most 8 transfers after the rising edge at which in_stall
@@ -147,7 +149,9 @@ the next run.
 trk_clk is the core clock forwarded through an output pad of the same kind as
 the track pads. trk_data and trk_strobe change after a rising edge of trk_clk
 and are valid at the pins from 4.0 ns before the next rising edge until that
-edge. The receiver samples them on the rising edge of trk_clk.
+edge. The receiver samples them on the rising edge of trk_clk. The one
+exception is the start of a reset, rst_n or soft reset, which clears both at
+once; the set in progress is lost then in any case.
 
 4.2 Sub data sets
 -----------------

@@ -25,7 +25,7 @@ module in_port (
   localparam int SKID_WORDS = 2;
   localparam int STALL_USED = DEPTH - SKID_WORDS;
 
-  logic                   accepting;
+  logic [1:0]             reset_release;
   logic                   capture_valid;
   logic [15:0]            capture_data;
   logic [1:0]             halfword_count;
@@ -56,17 +56,25 @@ module in_port (
   // Write side (in_clk)
   // ==========================================================================
 
-  // Pad capture
-  // The first edge out of reset, where in_stall falls, takes no transfer, so
-  // data is taken only from the edge after the sender can see in_stall low.
+  // Reset release
+  // in_stall falls at the second edge out of reset, and the port takes
+  // transfers from the third, so a sender that runs through reset is ignored
+  // until it has seen in_stall low.
   always_ff @(posedge in_clk or negedge in_rst_n) begin
     if (!in_rst_n) begin
-      accepting     <= 1'b0;
+      reset_release <= '0;
+    end else begin
+      reset_release <= {reset_release[0], 1'b1};
+    end
+  end
+
+  // Pad capture
+  always_ff @(posedge in_clk or negedge in_rst_n) begin
+    if (!in_rst_n) begin
       capture_valid <= 1'b0;
       capture_data  <= '0;
     end else begin
-      accepting     <= 1'b1;
-      capture_valid <= in_valid & accepting;
+      capture_valid <= in_valid & reset_release[1];
       capture_data  <= in_data;
     end
   end
@@ -127,11 +135,13 @@ module in_port (
   assign used_words     = write_pointer - read_pointer_seen;
   assign occupied_words = used_words + {3'd0, halfword_count != 2'd0};
 
-  always_ff @(posedge in_clk or negedge in_rst_n) begin
-    if (!in_rst_n) begin
+  // rst_n sets in_stall at once, but a soft reset only at the next in_clk
+  // edge, so that in_stall moves on in_clk edges whenever the soft reset acts.
+  always_ff @(posedge in_clk or negedge in_hard_rst_n) begin
+    if (!in_hard_rst_n) begin
       in_stall <= 1'b1;
     end else begin
-      in_stall <= (occupied_words >= 4'(STALL_USED));
+      in_stall <= ~reset_release[0] | (occupied_words >= 4'(STALL_USED));
     end
   end
 
