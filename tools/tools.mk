@@ -20,3 +20,7 @@ PNR_VERSION   = laypnr --version
 SIM           = poppy sim
 SIM_VERILATE  = poppy verilate
 SIM_VERSION   = poppy --version
+
+# Bench runs in four states, and a start from random register values
+SIM_BENCH        = $(SIM) --top $(TOP) --seed $(SEED) +notimingchecks
+SIM_RANDOM_START = --two-state=random:$(SEED) --two-state-module $(DUT)
