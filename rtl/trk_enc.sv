@@ -45,8 +45,10 @@ module trk_enc
   // ==========================================================================
 
   // The main clock runs only while the tracks have a row, a next-word clock
-  // only for a load and the ring clock only for a step.
-  assign ring_enable = byte_start | ((TRACKS == 2) & byte_middle);
+  // only for a load and the ring clock only for a step. The ring clock also
+  // runs in reset, so that a clock edge clears the ring as well. A simulation
+  // that starts with the reset already low sees no reset edge at all.
+  assign ring_enable = byte_start | ((TRACKS == 2) & byte_middle) | ~rst_n;
 
   clk_gate u_main_gate (
     .clk     (clk),
