@@ -1,0 +1,2 @@
+tb/dsf_ref_pkg.sv
+tb/mallee_dsf_tb.sv
