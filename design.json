@@ -42,7 +42,8 @@
       "+test=rst_n +seed=7",
       "+test=softreset +seed=8",
       "+test=resets +seed=9",
-      "+test=ring +seed=10"
+      "+test=ring +seed=10",
+      "+test=capture +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

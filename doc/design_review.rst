@@ -39,10 +39,10 @@ specification and mallee-DSF interface.
         parity, and a soft reset 2 to 4 cycles                                                   read)
         after an increment lost it.
 
-   R4   The clear of a sticky overflow had no    medium   Sticky bits held in the ring domain,   bench run ring (clear with
-        way back to in_clk, so with in_clk                events carried without loss, the clear in_clk stopped, and event
-        stopped STATUS and fault stayed high. A           acting locally and the event winning   and clear in one ring cycle)
-        set and a clear in one cycle had no               (interface 7).
+   R4   The clear of a sticky overflow had no    medium   Sticky bits held in the ring domain,   bench runs skid (clear with
+        way back to in_clk, so with in_clk                events carried without loss, the clear in_clk stopped) and ring
+        stopped STATUS and fault stayed high. A           acting locally and the event winning   (event and clear in one ring
+        set and a clear in one cycle had no               (interface 7).                         cycle)
         defined outcome.
 
    R5   With 8 encoders, alternate byte slots    low      Encoder e serves the adjacent tracks   tests/unit_trk_enc_tb.sv

@@ -14,6 +14,12 @@ module mallee_dsf_tb;
   localparam realtime IN_DRIVE_NS    = 2.0;     // input bus changes after in_clk
   localparam realtime RING_DRIVE_NS  = 5.0;     // ring_in changes after ring_clk
   localparam realtime RESET_SKEW_NS  = 10.0;    // rst_n edges after a ring_clk edge
+  localparam realtime RESET_START_NS = 1.0;     // rst_n falls before any clock edge
+  localparam realtime RING_FIRST_NS  = 2.0;     // first rising edge of ring_clk
+  localparam realtime RESET_PULSE_NS = 2.5;     // rst_n high again
+  localparam realtime RESET_AGAIN_NS = 3.0;     // and falls a second time
+  localparam realtime CLOCK_START_NS = 4.0;     // first rising edge of core_clk
+  localparam realtime CLEAR_NS       = 0.1;     // tracks seen cleared after a reset starts
   localparam int      RESET_CYCLES   = 8;       // minimum rst_n length in ring_clk cycles
   localparam int      SKID_TRANSFERS = 8;
   localparam int      FIFO_WORDS     = 8;
@@ -22,6 +28,8 @@ module mallee_dsf_tb;
   localparam int      COMPLETION_MAX = 32;
   localparam int      WINDOW_CYCLES  = 128;
   localparam int      REPORT_LIMIT   = 12;
+  localparam realtime EDGE_MARGIN_NS = 0.01;    // edges closer than this count as one
+  localparam realtime STROBE_SKEW_NS = 2.5;     // a reset this far into the strobe cycle
 
   localparam int      ADDR_CTRL      = 0;
   localparam int      ADDR_STATUS    = 1;
@@ -33,7 +41,7 @@ module mallee_dsf_tb;
   string   test_name;
   int      seed;
   string   test_names [$] = '{"workload", "gaps", "skid", "underrun", "late", "runlength",
-                              "rst_n", "softreset", "resets", "ring"};
+                              "rst_n", "softreset", "resets", "ring", "capture"};
 
   // Loop lengths, set at run time so that they are not unrolled
   int      reference_sets;
@@ -60,7 +68,7 @@ module mallee_dsf_tb;
   logic        ring_clk  = 1'b0;
   logic        ring_in   = 1'b0;
   logic        core_clk  = 1'b0;
-  logic        rst_n     = 1'b0;
+  logic        rst_n     = 1'b1;
   logic        test_mode = 1'b0;
   logic        scan_en   = 1'b0;
   wire         in_stall;
@@ -121,6 +129,7 @@ module mallee_dsf_tb;
     GROUP_RUN_LENGTH,
     GROUP_EVENT_AND_CLEAR,
     GROUP_COUNT_WRITE,
+    GROUP_CAPTURE,
     GROUP_WATCHDOG,
     GROUP_COUNT
   } group_t;
@@ -154,6 +163,7 @@ module mallee_dsf_tb;
     "run length",
     "event and clear",
     "count write",
+    "capture mode",
     "watchdog"
   };
 
@@ -214,8 +224,15 @@ module mallee_dsf_tb;
 
   bit      in_clock_running = 1'b1;
   realtime ring_stretch     = 0.0;
+  bit      core_started     = 1'b0;
+  bit      in_started       = 1'b0;
+  bit      ring_started     = 1'b0;
 
+  // Every clock starts after rst_n has fallen, so that the asynchronous
+  // resets act on whatever state the registers start in.
   task automatic drive_core_clock();
+    #(CLOCK_START_NS);
+    core_started = 1'b1;
     forever begin
       core_clk = 1'b1;
       #(core_period / 2.0);
@@ -226,7 +243,8 @@ module mallee_dsf_tb;
 
   // Stopping in_clk holds it low
   task automatic drive_in_clock(realtime phase);
-    #(phase);
+    #(CLOCK_START_NS + phase);
+    in_started = 1'b1;
     forever begin
       if (in_clock_running)
         in_clk = 1'b1;
@@ -236,9 +254,30 @@ module mallee_dsf_tb;
     end
   endtask
 
+  // In the test modes every register runs on core_clk, and in_clk and
+  // ring_clk copy it so that the sender and the ring host keep their timing.
+  task automatic drive_tied_clocks();
+    #(CLOCK_START_NS);
+    core_started = 1'b1;
+    in_started   = 1'b1;
+    ring_started = 1'b1;
+    forever begin
+      core_clk = 1'b1;
+      in_clk   = 1'b1;
+      ring_clk = 1'b1;
+      #(core_period / 2.0);
+      core_clk = 1'b0;
+      in_clk   = 1'b0;
+      ring_clk = 1'b0;
+      #(core_period / 2.0);
+    end
+  endtask
+
   // A stretch lengthens one low phase, to place a later edge at a chosen time
   task automatic drive_ring_clock(realtime phase);
-    #(phase);
+    #(RING_FIRST_NS);
+    ring_started = 1'b1;
+    ring_stretch = phase;
     forever begin
       ring_clk = 1'b1;
       #(ring_period / 2.0);
@@ -257,6 +296,7 @@ module mallee_dsf_tb;
   logic [15:0] count_model     = '0;
   logic [15:0] sets_model      = '0;
   realtime     srst_set_time   = 0.0;
+  bit          srst_strobe     = 1'b0;       // trk_strobe was 1 when SRST acted
   realtime     reset_fall_time = -1.0;
 
   // ===========================================================================
@@ -429,6 +469,11 @@ module mallee_dsf_tb;
       skid_rises++;
     end
 
+    if (outputs_armed && srst_model && in_edge_time > srst_set_time + EDGE_MARGIN_NS)
+      check(GROUP_SOFT_RESET, in_stall === 1'b1,
+            $sformatf("in_stall is %b after the in_clk edge at %0.3f ns, the soft reset began at %0.3f ns",
+                      in_stall, in_edge_time, srst_set_time));
+
     sender_decide();
   end
 
@@ -449,12 +494,11 @@ module mallee_dsf_tb;
                       in_stall, in_rise_time));
   end
 
-  // Held high in any reset
+  // Held high during rst_n. A soft reset raises it at its first in_clk edge,
+  // which the sender's sample after each edge checks.
   always @(posedge in_clk) begin
     if (outputs_armed && !rst_n && $realtime > reset_fall_time)
       check(GROUP_IN_STALL, in_stall === 1'b1, "in_stall is not 1 during rst_n");
-    if (outputs_armed && srst_model && $realtime > srst_set_time + RESET_CYCLES * ring_period)
-      check(GROUP_SOFT_RESET, in_stall === 1'b1, "in_stall is not 1 during the soft reset");
   end
 
   // ===========================================================================
@@ -903,17 +947,37 @@ module mallee_dsf_tb;
     check(GROUP_TRACKS, 1'b0, text);
   endfunction
 
-  // Track outputs move only after rising trk_clk
+  // Track outputs move only after rising trk_clk. The start of a reset, rst_n
+  // or soft reset, may clear them at once, and they then hold 0 until the
+  // reset ends.
   realtime trk_rise_time = -1.0;
 
   always @(posedge trk_clk)
     trk_rise_time = $realtime;
 
+  function automatic bit reset_starting();
+    return $realtime == reset_fall_time || (srst_model && $realtime == srst_set_time);
+  endfunction
+
   always @(trk_data or trk_strobe) begin
-    if (outputs_armed && rst_n && $realtime != reset_fall_time)
-      check(GROUP_TRACK_TIMING, $realtime == trk_rise_time,
-            $sformatf("trk_data %h trk_strobe %b changed away from a rising trk_clk edge (last edge %0.3f ns)",
-                      trk_data, trk_strobe, trk_rise_time));
+    if (outputs_armed && !reset_starting()) begin
+      if (!rst_n || srst_model)
+        check(GROUP_TRACK_TIMING, 1'b0,
+              $sformatf("trk_data %h trk_strobe %b changed during a reset", trk_data, trk_strobe));
+      else
+        check(GROUP_TRACK_TIMING, $realtime == trk_rise_time,
+              $sformatf("trk_data %h trk_strobe %b changed away from a rising trk_clk edge (last edge %0.3f ns)",
+                        trk_data, trk_strobe, trk_rise_time));
+    end
+  end
+
+  // Cleared at once when a reset starts
+  always @(negedge rst_n or posedge srst_model) begin
+    #(CLEAR_NS);
+    if (outputs_armed)
+      check(GROUP_RESET_VALUES, trk_data === 16'h0000 && trk_strobe === 1'b0,
+            $sformatf("trk_data %h trk_strobe %b %0.1f ns after %0s began", trk_data, trk_strobe, CLEAR_NS,
+                      rst_n ? "a soft reset" : "rst_n"));
   end
 
   always @(posedge trk_clk) begin
@@ -981,6 +1045,7 @@ module mallee_dsf_tb;
   function automatic void soft_reset_begin();
     srst_model     = 1'b1;
     srst_set_time  = $realtime;
+    srst_strobe    = (trk_strobe === 1'b1);
     sender_blocked = 1'b1;
     block_release  = 1'b0;
     run_expected   = 1'b0;
@@ -1589,8 +1654,10 @@ module mallee_dsf_tb;
     logic [23:0] frames [$];
     logic [23:0] replies [$];
 
-    // rst_n at its minimum length from a random start
-    chip_reset_at(0.0, RESET_CYCLES);
+    // rst_n at its minimum length from a random start, counted from the
+    // first edge of the last clock to start
+    wait (core_started && in_started && ring_started);
+    chip_reset_at($realtime, RESET_CYCLES);
     fault_expect = 0;
     wait_stall_low("first rst_n");
     expect_register(ADDR_CTRL, 16'h0000, GROUP_RESET_VALUES, "CTRL from a random start");
@@ -1726,6 +1793,7 @@ module mallee_dsf_tb;
     realtime     last_bit;
     longint      frame_start;
     longint      arrival;
+    longint      effect_edge;
     int          set_cases [$];
     int          outcomes [2];
     int          same_cycle;
@@ -1895,10 +1963,15 @@ module mallee_dsf_tb;
       count_model = value;
     end
 
-    // START together with SRST: the soft reset acts and no run starts
+    // START together with SRST, acting in the first bit cycle of set 5: the
+    // soft reset clears trk_strobe at once and no run starts
     wait_started(5, 200_000.0, "set 4");
-    #(2000 * core_period);
-    ring_write(ADDR_CTRL, 3);
+    ring_align(strobe_launch + SET_CYCLES * core_period + STROBE_SKEW_NS, effect_edge);
+    frames.delete();
+    frames.push_back(frame_of(1'b1, ADDR_CTRL, 3));
+    ring_send(frames, replies, effect_edge - 24);
+    check_reply(frames[0], replies[0]);
+    check(GROUP_BENCH, srst_strobe, "the soft reset did not act in the strobe cycle of set 5");
     expect_register(ADDR_CTRL, 16'h0002, GROUP_REGISTERS, "CTRL during a soft reset");
     expect_register(ADDR_COUNT, count_model, GROUP_REGISTERS, "COUNT during a soft reset");
     ring_write(ADDR_CTRL, 0);
@@ -1907,6 +1980,39 @@ module mallee_dsf_tb;
     expect_register(ADDR_CTRL, 16'h0000, GROUP_REGISTERS, "CTRL after START with SRST");
     check(GROUP_REGISTERS, sets_started_total == 5, "a set started after START with SRST");
     expect_status(1'b0, 1'b0, 1'b0, GROUP_REGISTERS, "STATUS after START with SRST");
+  endtask
+
+  // ===========================================================================
+  // Test: capture
+  // ===========================================================================
+
+  // test_mode 1 and scan_en 0 from power-up: every register on core_clk at
+  // 25 MHz and every reset straight from rst_n, so the chip must work as in
+  // function mode with one clock.
+  task automatic test_capture();
+    logic [23:0] frames [$];
+    logic [23:0] replies [$];
+
+    power_up();
+    expect_register(ADDR_CTRL, 16'h0000, GROUP_CAPTURE, "CTRL after rst_n");
+    expect_status(1'b0, 1'b1, 1'b0, GROUP_CAPTURE, "STATUS after rst_n");
+    expect_register(ADDR_COUNT, 16'h0000, GROUP_CAPTURE, "COUNT after rst_n");
+
+    // RUN reads 1 in the frame right after START
+    ring_write(ADDR_SETS, 1);
+    frames.push_back(frame_of(1'b1, ADDR_CTRL, 1));
+    frames.push_back(frame_of(1'b0, ADDR_CTRL, 0));
+    ring_send(frames, replies);
+    check_reply(frames[0], replies[0]);
+    check_reply(frames[1], replies[1]);
+    check(GROUP_CAPTURE, replies[1][15:0] == 16'h0001, $sformatf("CTRL reads %h in the frame after START",
+                                                                replies[1][15:0]));
+
+    // One set, bit-exact
+    send(SEND_SYNC, HALFWORDS_PER_SET);
+    wait_finished(1, 1_000_000.0, "set 0 in capture mode");
+    wait_run_low("after set 0 in capture mode");
+    final_status(GROUP_CAPTURE, 1, 1'b0);
   endtask
 
   // ===========================================================================
@@ -1925,10 +2031,17 @@ module mallee_dsf_tb;
       random_state = 1;
     void'(random_next());
 
-    // in_clk 0.3% fast, or nearly 1% for the skid run; ring_clk 0.75% slow
+    // in_clk 0.3% fast, or nearly 1% for the skid run; ring_clk 0.75% slow.
+    // In capture mode all three are core_clk at a quarter of its rate.
     in_period   = (test_name == "skid" ? 0.9905 : 0.997) * core_period;
     ring_period = 4.030 * core_period;
     watchdog_ns = 4.0e6;
+    if (test_name == "capture") begin
+      test_mode   = 1'b1;
+      core_period = 4.0 * core_period;
+      in_period   = core_period;
+      ring_period = core_period;
+    end
 
     reference_sets  = 3;
     pointer_steps   = 24;
@@ -1941,11 +2054,18 @@ module mallee_dsf_tb;
     $display("NOTE test %s seed %0d: core_clk %0.3f ns, in_clk %0.3f ns, ring_clk %0.3f ns",
              test_name, seed, core_period, in_period, ring_period);
 
-    fork
-      drive_core_clock();
-      drive_in_clock((random_next() % 1000) * in_period / 1000.0);
-      drive_ring_clock((random_next() % 1000) * ring_period / 1000.0);
-    join_none
+    if (test_mode) begin
+      fork
+        drive_tied_clocks();
+      join_none
+    end
+    else begin
+      fork
+        drive_core_clock();
+        drive_in_clock((random_next() % 1000) * in_period / 1000.0);
+        drive_ring_clock((random_next() % 1000) * ring_period / 1000.0);
+      join_none
+    end
 
     fork
       begin
@@ -1954,6 +2074,19 @@ module mallee_dsf_tb;
         finish_bench();
       end
     join_none
+
+    // Power-on reset. SRST may start at 1 with the ring's reset already low,
+    // and then holds the core's reset low through the fall of rst_n, so the
+    // core's reset synchronizers would keep their start values until the
+    // first core_clk edge. One ring_clk edge clears SRST, and rst_n then
+    // falls a second time, still before the first core_clk and in_clk edge.
+    #(RESET_START_NS);
+    rst_n = 1'b0;
+    #(RESET_PULSE_NS - RESET_START_NS);
+    rst_n = 1'b1;
+    #(RESET_AGAIN_NS - RESET_PULSE_NS);
+    rst_n           = 1'b0;
+    reset_fall_time = $realtime;
 
     tests_go = 1'b1;
     wait (test_done);
@@ -2060,6 +2193,14 @@ module mallee_dsf_tb;
     wait (tests_go);
     if (test_name == "ring") begin
       test_ring();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (tests_go);
+    if (test_name == "capture") begin
+      test_capture();
       test_done = 1'b1;
     end
   end

@@ -9,8 +9,10 @@ The runs and the bench files come from design.json when it has a bench entry,
 and otherwise from the list below and tb/files.f. The simulator's command
 comes from the make variables SIM_BENCH and SIM_RANDOM_START of
 tools/tools.mk (the environment may supply them), expanded with TOP, DUT and
-SEED. A run passes when it exits with 0 and its last line is BENCH PASS. The
-Verilator runs must also stay within the sign-off time budget together.
+SEED. The resets run also starts from random register values, in Verilator
+from three seeds and from all ones, and in the simulator from three seeds. A
+run passes when it exits with 0 and its last line is BENCH PASS. The Verilator
+runs must also stay within the sign-off time budget together.
 """
 
 import argparse
@@ -36,10 +38,11 @@ BUDGET_S      = 40.0
 RANDOM_RUNS   = r"test=resets\b"             # runs that also start from random states
 RANDOM_STARTS = ["+verilator+rand+reset+2 +verilator+seed+1", "+verilator+rand+reset+2 +verilator+seed+2",
                  "+verilator+rand+reset+2 +verilator+seed+3", "+verilator+rand+reset+1"]
+RANDOM_SEEDS  = 3                            # random starts of those runs in the simulator
 DEFAULT_RUNS  = ["+test=workload", "+test=gaps +seed=2", "+test=skid +seed=3",
                  "+test=underrun +seed=4", "+test=late +seed=5", "+test=runlength +seed=6",
                  "+test=rst_n +seed=7", "+test=softreset +seed=8", "+test=resets +seed=9",
-                 "+test=ring +seed=10"]
+                 "+test=ring +seed=10", "+test=capture +seed=11"]
 
 KIT           = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
 KIT_MODELS    = [KIT / "sg13g2_io" / "verilog" / "sg13g2_io.v",
@@ -182,13 +185,15 @@ def run_simulator(sources, plusargs, folder, seed, top=TOP):
     if command is None:
         return "SIM_BENCH is not set in tools/tools.mk\n", 1, 0.0, None
     argv = command.split()
+    suffix = ""
     if re.search(RANDOM_RUNS, plusargs):
         extra = make_variable("SIM_RANDOM_START", TOP=TOP, DUT=DUT, SEED=seed)
         if extra is None:
             return "SIM_RANDOM_START is not set in tools/tools.mk\n", 1, 0.0, None
         argv += extra.split()
+        suffix = f".random{seed}"
     argv += [str(path) for path in sources] + plusargs.split() + [f"+period_ns={PERIOD_NS}"]
-    log = folder / f"sim.{top}.{run_name(plusargs)}.log"
+    log = folder / f"sim.{top}.{run_name(plusargs)}{suffix}.log"
     began = time.time()
     done = subprocess.run(argv, cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     log.write_text(done.stdout)
@@ -232,8 +237,11 @@ def main(argv=None):
             jobs += [("random", f"{entry} {start}", pool.submit(run_verilator, program, entry, folder, 0, start))
                      for entry in runs if re.search(RANDOM_RUNS, entry) for start in RANDOM_STARTS]
         if arguments.only in (None, "sim"):
-            jobs += [("sim", entry, pool.submit(run_simulator, sources, entry, folder, arguments.seed))
-                     for entry in runs]
+            for entry in runs:
+                seeds = RANDOM_SEEDS if re.search(RANDOM_RUNS, entry) else 1
+                jobs += [("sim", f"{entry} +random={arguments.seed + k}" if seeds > 1 else entry,
+                          pool.submit(run_simulator, sources, entry, folder, arguments.seed + k))
+                         for k in range(seeds)]
 
         total = {"verilator": 0.0, "random": 0.0, "sim": 0.0}
         for tool, entry, job in jobs:
