@@ -126,7 +126,10 @@ module dsf_core
 
   assign trk_clk = core_clk;
 
-  assign soft_or_hard_rst_n = rst_n & ~soft_reset;
+  // The soft reset register is itself in a scan chain, so it is kept off the
+  // synchronizers' asynchronous clears in test modes, where rst_n alone
+  // must control every reset.
+  assign soft_or_hard_rst_n = rst_n & ~(soft_reset & ~test_mode);
 
   rst_sync u_rst_core_hard (
     .clk        (core_clk),
