@@ -24,3 +24,6 @@ SIM_VERSION   = poppy --version
 # Bench runs in four states, and a start from random register values
 SIM_BENCH        = $(SIM) --top $(TOP) --seed $(SEED) +notimingchecks
 SIM_RANDOM_START = --two-state=random:$(SEED) --two-state-module $(DUT)
+
+# Short runs of the project's own checks, filled in by the check scripts
+SIM_RUN          = $(SIM) -f {files} --top {top} --seed {seed}
