@@ -1,0 +1,55 @@
+#==============================================================================
+# checks.mk  Scan, reset, grid current and read-path checks
+#==============================================================================
+
+include tools/tools.mk
+
+PYTHON        ?= python3
+VERILATOR     ?= verilator
+CHECKS_DIR    := build/checks
+CHECK_THREADS ?= 4
+
+# Layout views, newest first
+CHECK_NETLIST ?= $(firstword $(wildcard build/pnr/final.v) $(wildcard build/pnr/route.v) build/pnr/place.v)
+CHECK_CHAINS  ?= build/pnr/scan_chains.txt
+CHECK_DEF     ?= build/pnr/final.def
+CHECK_DB      ?= build/pnr/final.odb
+
+# Sign-off outputs; CHECK_SPEF=extract times with the router's own extraction.
+# RUN_NAME names the layout run in the read-path table.
+SIGNOFF_OUT   ?= build/signoff/mallee_dsf
+CHECK_SPEF    ?= $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
+CHECK_LEF_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2/lef
+
+#------------------------------------------------------------------------------
+# Checks
+#------------------------------------------------------------------------------
+
+check-scan:
+	$(PYTHON) checks/scan_shift.py --netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS) \
+	    --build $(CHECKS_DIR)/scan --verilator "$(VERILATOR)" --threads $(CHECK_THREADS)
+
+check-reset:
+	SIM_COMMAND="$(SIM_RUN)" $(PYTHON) checks/reset_x.py --build $(CHECKS_DIR)/reset_x
+
+check-grid:
+	$(PYTHON) checks/grid_current.py --ir $(SIGNOFF_OUT)/ir --def $(CHECK_DEF) \
+	    --lef $(CHECK_LEF_DIR)/sg13g2_tech.lef \
+	    --macro-lef $(CHECK_LEF_DIR)/sg13g2_io.lef $(CHECK_LEF_DIR)/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
+
+read-path-table:
+	PNR_COMMAND="$(PNR)" $(PYTHON) checks/read_path_table.py --db $(CHECK_DB) --spef $(CHECK_SPEF) \
+	    --build $(CHECKS_DIR)/read_path --output build/reports/read_path.rst --threads $(CHECK_THREADS) \
+	    --run "$(RUN_NAME)"
+
+checks: check-scan check-reset check-grid read-path-table
+
+#------------------------------------------------------------------------------
+# Each check on bad inputs
+#------------------------------------------------------------------------------
+
+test-checks:
+	SIM_COMMAND="$(SIM_RUN)" VERILATOR="$(VERILATOR)" $(PYTHON) -m pytest -q --basetemp=$(CHECKS_DIR)/pytest \
+	    checks/test_scan_shift.py checks/test_reset_x.py checks/test_grid_current.py checks/test_read_path_table.py
+
+.PHONY: check-scan check-reset check-grid read-path-table checks test-checks
