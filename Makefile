@@ -8,6 +8,7 @@ CONFIG  := signoff/mallee_dsf.toml
 
 include mk/synth.mk
 include mk/pnr.mk
+include mk/checks.mk
 
 .DEFAULT_GOAL := help
 
@@ -31,7 +32,7 @@ bench:
 
 .PHONY: signoff-function signoff-early signoff-full
 signoff-function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff_function
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_function
 
 signoff-early: place
 	$(SIGNOFF) run $(CONFIG) --early $(PNR_DIR)/place.def --out build/signoff_early
@@ -44,7 +45,7 @@ signoff-full:
 # -----------------------------------------------------------------------------
 
 .PHONY: ci
-ci: model-test test-floorplan-check signoff-function place check-floorplan equiv-place signoff-early
+ci: model-test test-floorplan-check test-checks signoff-function place check-floorplan equiv-place signoff-early
 
 # -----------------------------------------------------------------------------
 # Help

@@ -56,3 +56,17 @@ name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 name   = ["g_trk_data*.u_pad/pad", "u_pad_trk_clk/pad", "u_pad_trk_strobe/pad",
           "u_pad_in_stall/pad", "u_pad_ring_out/pad", "u_pad_fault/pad"]
 reason = "the board's 10 pF lies above the output pads' Liberty max_capacitance but within their delay tables"
+
+# -----------------------------------------------------------------------------
+# Cell views: the kit's cells with its pad ring and bond pads
+# -----------------------------------------------------------------------------
+[platform]
+lef     = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
+           "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
+           "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef",
+           "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+gds     = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds",
+           "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds",
+           "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"]
+netlist = ["$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_stdcell.cdl",
+           "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/cdl/sg13g2_io.cdl"]
