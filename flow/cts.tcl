@@ -21,9 +21,6 @@ if {$tool_hooks ne ""} {
     source $tool_hooks
 }
 
-set block [ord::get_db_block]
-set dbu   [$block getDefUnits]
-
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layer_min-$signal_layer_max
 estimate_parasitics -placement
@@ -32,9 +29,9 @@ estimate_parasitics -placement
 # Clock trees
 #------------------------------------------------------------------------------
 
-# Functional constraints only: test_mode is held low, so in_clk and ring_clk
-# get trees of their own behind their clock muxes, and the macros' A_CLK pins
-# are sinks of core_clk like every register.
+# Functional constraints only, with test_mode low. The macros' A_CLK pins are
+# sinks of core_clk like every register, so the tree balances them against the
+# read-data registers beside their pins.
 clock_tree_synthesis \
     -sink_clustering_size $cts_cluster_size \
     -max_skew             $cts_max_skew
@@ -166,6 +163,43 @@ foreach macro [lsort [get_cells -filter "ref_name == $sram_cell" *]] {
     }
     puts $summary $line
 }
+# scan_en tree from its pad
+set block    [ord::get_db_block]
+set buffers  0
+set fanout   0
+set loads    0
+set pending  {}
+foreach inst [$block getInsts] {
+    set pad_pin [$inst findITerm pad]
+    if {[$inst findITerm p2c] ne "NULL" && [$pad_pin getNet] ne "NULL" && [[$pad_pin getNet] getName] eq "scan_en"} {
+        lappend pending [[$inst findITerm p2c] getNet]
+    }
+}
+while {[llength $pending] > 0} {
+    set net     [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set sinks   0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        incr sinks
+        set inst [$iterm getInst]
+        if {[regexp {_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
+            incr buffers
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal]} {
+                    lappend pending [$output getNet]
+                }
+            }
+        } else {
+            incr loads
+        }
+    }
+    set fanout [expr {max($fanout, $sinks)}]
+}
+puts $summary ""
+puts $summary [format "%-22s %6d loads, %d buffers and inverters, fanout %d at most" "scan_en tree" $loads $buffers $fanout]
 close $summary
 
 report_clock_skew        > $report_dir/cts_skew.rpt

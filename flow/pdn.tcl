@@ -26,6 +26,13 @@ add_global_connection -net VDD   -pin_pattern {^VDD!$}      -power
 add_global_connection -net VDD   -pin_pattern {^VDDARRAY!$} -power
 add_global_connection -net VSS   -pin_pattern {^VSS!$}      -ground
 
+# Bond pads of the supply pads, which touch the supply pins of their pad and
+# would read as shorts on no net
+add_global_connection -net VDD   -inst_pattern {^IO_BOND_u_vdd_.*}   -pin_pattern {^pad$} -power
+add_global_connection -net VSS   -inst_pattern {^IO_BOND_u_vss_.*}   -pin_pattern {^pad$} -ground
+add_global_connection -net IOVDD -inst_pattern {^IO_BOND_u_iovdd_.*} -pin_pattern {^pad$} -power
+add_global_connection -net IOVSS -inst_pattern {^IO_BOND_u_iovss_.*} -pin_pattern {^pad$} -ground
+
 global_connect
 connect_by_abutment
 
@@ -186,12 +193,29 @@ proc feed_pad {inst} {
         error "no room for the feed of [$inst getName]"
     }
 
+    # Straps of the grid that cross the ring here have their own cuts
+    set straps {}
+    foreach box [net_boxes $net $layer ""] {
+        if {[lindex $box 3] > [lindex $ring 1] && [lindex $box 1] < [lindex $ring 3]} {
+            lappend straps $box
+        }
+    }
+
     set swire [odb::dbSWire_create $net ROUTED]
     odb::dbSBox_create $swire [$::tech findLayer $layer] $low_x $low_y $high_x $high_y STRIPE
     set cuts 0
     if {$net_name eq "VSS"} {
         set inset [expr {round(1.5 * $::dbu)}]
         for {set x [expr {$low_x + $inset}]} {$x <= $high_x - $inset} {incr x $::cut_step} {
+            set crossed 0
+            foreach box $straps {
+                if {$x > [lindex $box 0] - $::keep_gap && $x < [lindex $box 2] + $::keep_gap} {
+                    set crossed 1
+                }
+            }
+            if {$crossed} {
+                continue
+            }
             for {set y [expr {[lindex $ring 1] + $inset}]} {$y <= [lindex $ring 3] - $inset} {incr y $::cut_step} {
                 odb::dbSBox_create $swire $::cut_via $x $y STRIPE
                 incr cuts

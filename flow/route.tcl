@@ -51,6 +51,10 @@ puts $summary [format "%-10s %9s %10s %9s %10s" scene "setup WNS" "setup TNS" "h
 global_route -congestion_report_file $report_dir/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 
+set handle [open $report_dir/route_congestion.rpt]
+set overflow_count [regexp -all -line {^violation type} [read $handle]]
+close $handle
+
 puts $summary "global route"
 foreach scene {func_slow func_fast scan_slow scan_fast} {
     puts $summary [scene_line $scene]
@@ -85,11 +89,17 @@ check_antennas -report_file $report_dir/route_antenna_global.rpt
 # Detailed route
 #------------------------------------------------------------------------------
 
+# The time limit stops a route that does not close, with its violations left
 detailed_route \
-    -output_drc        $report_dir/route_drc.rpt \
-    -droute_end_iter   $route_end_iteration \
-    -verbose           1
+    -output_drc         $report_dir/route_drc.rpt \
+    -droute_end_iter    $route_end_iteration \
+    -droute_time_limit  $route_time_limit \
+    -verbose            1
 set antenna_count [check_antennas -report_file $report_dir/route_antenna.rpt]
+
+set handle [open $report_dir/route_drc.rpt]
+set drc_count [regexp -all -line {^violation type} [read $handle]]
+close $handle
 
 #------------------------------------------------------------------------------
 # Checkpoint
@@ -105,7 +115,7 @@ write_verilog -include_pwr_gnd $build_dir/route.pg.v
 # Reports
 #------------------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $rcx_rules
+extract_parasitics -ext_model_file $rcx_rules -for_timing
 puts $summary "detailed route, extracted"
 foreach scene {func_slow func_fast scan_slow scan_fast} {
     puts $summary [scene_line $scene]
@@ -114,7 +124,9 @@ foreach scene {func_slow func_fast scan_slow scan_fast} {
     report_checks -scenes $scene -path_delay min -group_path_count 3 -format full_clock_expanded \
         > $report_dir/route_hold_$scene.rpt
 }
+puts $summary [format "%-22s %10d" "overflow edges" $overflow_count]
 puts $summary [format "%-22s %10d" "antenna violations" $antenna_count]
+puts $summary [format "%-22s %10d" "router violations" $drc_count]
 close $summary
 
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/route_drv.rpt

@@ -175,6 +175,9 @@ set scan_sdc          [setting_from_env SCAN_SDC $root_dir/constraints/scan.sdc]
 # The kit's Liberty allows a fanout of 8, clock nets included
 set cts_cluster_size  8
 set cts_max_skew      0.20
+
+# Hold repair keeps 0.1 ns in hand: the SRAM inputs ask about 1 ns of hold at
+# slow, and extraction moves such paths more than the estimates show
 set hold_margin       0.10
 
 # Delay between each output register and its pad, for hold at the pins
@@ -189,3 +192,10 @@ set output_delay_min  0.50
 set antenna_cell        sg13g2_antennanp
 set antenna_margin      10
 set route_end_iteration 64
+set route_time_limit    3600
+
+#------------------------------------------------------------------------------
+# Finish
+#------------------------------------------------------------------------------
+
+set fill_cells          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

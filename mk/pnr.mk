@@ -1,5 +1,5 @@
 #==============================================================================
-# pnr.mk  Floorplan, power grid, scan and placement stages
+# pnr.mk  Layout stages from floorplan to the final database
 #==============================================================================
 
 include tools/tools.mk
@@ -8,9 +8,12 @@ PNR_DIR       := build/pnr
 PNR_REPORTS   := $(PNR_DIR)/reports
 PNR_NETLIST   ?= build/synth/mallee_dsf.synth.v
 PNR_SDC       ?= constraints/func.sdc
+PNR_SCAN_SDC  ?= constraints/scan.sdc
 PNR_SDC_FILES := $(PNR_SDC) constraints/common.sdc
-PNR_SETTINGS  := flow/settings.tcl mk/pnr.mk tools/tools.mk
-PNR_ENV       := DESIGN_NETLIST=$(PNR_NETLIST) DESIGN_SDC=$(PNR_SDC) PNR_DIR=$(PNR_DIR)
+PNR_HOOKS     ?=
+PNR_SETTINGS  := flow/settings.tcl mk/pnr.mk tools/tools.mk $(PNR_HOOKS)
+PNR_ENV       := DESIGN_NETLIST=$(PNR_NETLIST) DESIGN_SDC=$(PNR_SDC) SCAN_SDC=$(PNR_SCAN_SDC) \
+                 PNR_DIR=$(PNR_DIR) PNR_HOOKS=$(PNR_HOOKS)
 
 # Pictures and checks use open tools
 PICTURE_TOOL  ?= openroad -exit
@@ -24,6 +27,9 @@ FLOORPLAN_INPUTS := $(PNR_NETLIST) $(PNR_SDC_FILES) $(PNR_SETTINGS) flow/floorpl
 PDN_INPUTS       := $(PNR_DIR)/floorplan.odb $(PNR_SETTINGS) flow/pdn.tcl
 SCAN_INPUTS      := $(PNR_DIR)/pdn.odb $(PNR_SETTINGS) flow/scan.tcl
 PLACE_INPUTS     := $(PNR_DIR)/scan.odb $(PNR_SDC_FILES) $(PNR_SETTINGS) flow/place.tcl flow/stitch.tcl
+CTS_INPUTS       := $(PNR_DIR)/place.odb $(PNR_SDC_FILES) $(PNR_SCAN_SDC) $(PNR_SETTINGS) flow/cts.tcl
+ROUTE_INPUTS     := $(PNR_DIR)/cts.odb $(PNR_SDC_FILES) $(PNR_SCAN_SDC) $(PNR_SETTINGS) flow/route.tcl
+FINISH_INPUTS    := $(PNR_DIR)/route.odb $(PNR_SDC_FILES) $(PNR_SCAN_SDC) $(PNR_SETTINGS) flow/finish.tcl
 
 #------------------------------------------------------------------------------
 # Content stamps
@@ -56,6 +62,15 @@ $(PNR_DIR)/scan.sha256: pnr-stamp-always $(PNR_DIR)/pdn.odb
 $(PNR_DIR)/place.sha256: pnr-stamp-always $(PNR_DIR)/scan.odb
 	$(call pnr_stamp,$(PLACE_INPUTS))
 
+$(PNR_DIR)/cts.sha256: pnr-stamp-always $(PNR_DIR)/place.odb
+	$(call pnr_stamp,$(CTS_INPUTS))
+
+$(PNR_DIR)/route.sha256: pnr-stamp-always $(PNR_DIR)/cts.odb
+	$(call pnr_stamp,$(ROUTE_INPUTS))
+
+$(PNR_DIR)/finish.sha256: pnr-stamp-always $(PNR_DIR)/route.odb
+	$(call pnr_stamp,$(FINISH_INPUTS))
+
 pnr-stamp-always:
 
 #------------------------------------------------------------------------------
@@ -75,6 +90,18 @@ $(PNR_DIR)/place.odb: $(PNR_DIR)/place.sha256
 	$(call pnr_run,place)
 	@cat $(PNR_REPORTS)/place_summary.rpt $(PNR_REPORTS)/place_read_path.rpt
 
+$(PNR_DIR)/cts.odb: $(PNR_DIR)/cts.sha256
+	$(call pnr_run,cts)
+	@cat $(PNR_REPORTS)/cts_summary.rpt
+
+$(PNR_DIR)/route.odb: $(PNR_DIR)/route.sha256
+	$(call pnr_run,route)
+	@cat $(PNR_REPORTS)/route_summary.rpt
+
+$(PNR_DIR)/final.odb: $(PNR_DIR)/finish.sha256
+	$(call pnr_run,finish)
+	@cat $(PNR_REPORTS)/final_summary.rpt
+
 #------------------------------------------------------------------------------
 # Picture and check
 #------------------------------------------------------------------------------
@@ -91,9 +118,13 @@ check-floorplan: $(PNR_DIR)/place.odb
 test-floorplan-check:
 	$(PYTHON) -m pytest -q checks/test_check_floorplan.py
 
-.PHONY: floorplan pdn scan place pnr-picture check-floorplan test-floorplan-check pnr-stamp-always
+.PHONY: floorplan pdn scan place cts route finish pnr-picture check-floorplan test-floorplan-check \
+        pnr-stamp-always
 floorplan:   $(PNR_DIR)/floorplan.odb
 pdn:         $(PNR_DIR)/pdn.odb
 scan:        $(PNR_DIR)/scan.odb
 place:       $(PNR_DIR)/place.odb
+cts:         $(PNR_DIR)/cts.odb
+route:       $(PNR_DIR)/route.odb
+finish:      $(PNR_DIR)/final.odb
 pnr-picture: $(PNR_REPORTS)/place.png
