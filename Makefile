@@ -9,6 +9,7 @@ CONFIG  := signoff/mallee_dsf.toml
 include mk/synth.mk
 include mk/pnr.mk
 include mk/checks.mk
+include mk/gds.mk
 
 .DEFAULT_GOAL := help
 
@@ -30,15 +31,24 @@ bench:
 # Sign-off runs
 # -----------------------------------------------------------------------------
 
-.PHONY: signoff-function signoff-early signoff-full
+.PHONY: signoff-function signoff-early signoff-full signoff
 signoff-function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_function
 
 signoff-early: place
 	$(SIGNOFF) run $(CONFIG) --early $(PNR_DIR)/place.def --out build/signoff_early
 
-signoff-full:
+signoff-full: gds
 	$(SIGNOFF) run $(CONFIG) --out build/signoff/mallee_dsf
+
+# Every result from a clean checkout: the layout to GDS, the whole sign-off
+# run, and the project's own checks on the final layout. The checks run even
+# when the sign-off run fails, and make fails if either did.
+signoff: gds
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) --out build/signoff/mallee_dsf || status=1; \
+	$(MAKE) -k checks || status=1; \
+	exit $$status
 
 # -----------------------------------------------------------------------------
 # Continuous integration

@@ -124,10 +124,12 @@ set ring_depth        200.0
 set channel_reg_depth 40.0
 set mouth_depth       30.0
 
-# The die width follows the netlist until the outline is frozen; die_width then holds it
+# The outline is frozen at 3700 x 2520 um. The width gives 56% core
+# utilization for the routed cell area of run 003 (830,280 um2 with 2,111,569
+# um2 of macros); the height follows the bank stack.
 set core_utilization  0.56
 set area_growth       1.05
-set die_width         0.0
+set die_width         3700.0
 
 #------------------------------------------------------------------------------
 # Power grid
