@@ -516,10 +516,19 @@ offset at each end), so the bank stack and not the pad ring sets the height.
 The core is 1.78 mm high.
 
 The width is chosen for 56% utilization, counted as cells, taps and macros
-over the core. The macros cover 2.11 mm2 and the cells about 0.95 mm2 (a first
-estimate). The core then needs about 5.46 mm2, and at 1.78 mm of height it is
-about 3.07 mm wide. The die is then about 3.8 x 2.52 mm. The width is set from
-the first synthesis, and the outline is fixed at RTL freeze.
+over the core. The plan's first estimate of 0.95 mm2 of cells gave a core
+about 3.07 mm wide and a die of about 3.8 x 2.52 mm. The first routed layout
+(run 003) measured 830,280 um2 of cells with the clock trees, scan, repair and
+hold buffers in, beside 2,111,569 um2 of macros. At 56% these need 5.25 mm2 of
+core, which at 1.777 mm of core height is 2.96 mm wide.
+
+14.1.1 Outline at RTL freeze
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The RTL was frozen after run 003, and the outline with it. The die is 3,700 x
+2,520 um (9.32 mm2), with the core from (370.08, 370.44) um, 2,959.68 um wide
+and 1,776.60 um high, and the bank channels 190 um high. After the freeze an
+RTL change needs a reason from a report, a review or a failing test.
 
 14.2 Columns
 ------------
@@ -540,10 +549,11 @@ Their widths are listed below.
    track column         about 650 um    trk_enc units stacked in the order of the east pads
    ==================== =============== ======================================================
 
-The columns add up to 2,910 um, about 160 um short of the core width. The
-floorplan script scales the three logic columns to fill the core width, and
-their widths are first figures to be refined from the first placements before
-the outline is fixed. Units are held to their columns by placement regions
+The columns of the plan add up to 2,910 um. The floorplan script scales the
+three logic columns to fill the core width. The first placements held about
+13,500 cells in the central units and about 9,300 in the 16 encoders, so the
+shares were set to 150, 650 and 500 for the input strip, the central column
+and the track column. Units are held to their columns by placement regions
 found by hierarchy query.
 
 14.3 Bank columns and channels

@@ -48,12 +48,17 @@ puts $summary [format "%-10s %9s %10s %9s %10s" scene "setup WNS" "setup TNS" "h
 # Global route
 #------------------------------------------------------------------------------
 
+file delete -force $report_dir/route_congestion.rpt
 global_route -congestion_report_file $report_dir/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 
-set handle [open $report_dir/route_congestion.rpt]
-set overflow_count [regexp -all -line {^violation type} [read $handle]]
-close $handle
+# The router writes the congestion report only where an edge overflows
+set overflow_count 0
+if {[file exists $report_dir/route_congestion.rpt]} {
+    set handle [open $report_dir/route_congestion.rpt]
+    set overflow_count [regexp -all -line {^violation type} [read $handle]]
+    close $handle
+}
 
 puts $summary "global route"
 foreach scene {func_slow func_fast scan_slow scan_fast} {
