@@ -70,3 +70,16 @@ gds     = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds",
            "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"]
 netlist = ["$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_stdcell.cdl",
            "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/cdl/sg13g2_io.cdl"]
+
+# -----------------------------------------------------------------------------
+# Power: fed at the bond pads of the supply pads (frozen outline)
+# -----------------------------------------------------------------------------
+[power]
+sources.VDD   = [["TopMetal1",  814.0, 2415.0], ["TopMetal1", 1623.0, 2415.0], ["TopMetal1", 2614.0, 2415.0],
+                 ["TopMetal1",  814.0,  105.0], ["TopMetal1", 1623.0,  105.0], ["TopMetal1", 2614.0,  105.0]]
+sources.VSS   = [["TopMetal1",  904.0, 2415.0], ["TopMetal1", 1713.0, 2415.0], ["TopMetal1", 2704.0, 2415.0],
+                 ["TopMetal1",  904.0,  105.0], ["TopMetal1", 1713.0,  105.0], ["TopMetal1", 2704.0,  105.0]]
+sources.IOVDD = [["TopMetal1",  105.0, 1914.0], ["TopMetal1",  105.0,  688.0],
+                 ["TopMetal1", 3595.0, 1901.0], ["TopMetal1", 3595.0,  705.0]]
+sources.IOVSS = [["TopMetal1",  105.0, 1832.0], ["TopMetal1",  105.0,  606.0],
+                 ["TopMetal1", 3595.0, 1815.0], ["TopMetal1", 3595.0,  619.0]]
