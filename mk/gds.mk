@@ -87,6 +87,12 @@ $(PNR_REPORTS)/final.png: $(PNR_DIR)/final.odb flow/picture.tcl
 	    $(PICTURE_TOOL) flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1 \
 	    || { tail -n 20 $(PNR_DIR)/picture.log; exit 1; }
 
-.PHONY: gds final-picture
+# The README's picture, committed with this rule as its generator
+doc-picture: $(PNR_DIR)/final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=final PICTURE_FILE=doc/layout.png PICTURE_WIDTH=640 \
+	    $(PNR_ENV) $(PICTURE_TOOL) flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1 \
+	    || { tail -n 20 $(PNR_DIR)/picture.log; exit 1; }
+
+.PHONY: gds final-picture doc-picture
 gds:           $(GDS_DIR)/$(GDS_TOP).gds
 final-picture: $(PNR_REPORTS)/final.png
