@@ -10,7 +10,8 @@ Before design work the plan of mallee-DSF was reviewed by readers who had no
 part in it and were given only the requirements and the plan. They worked
 concrete cases through it, recomputed its budgets, and reported only the
 faults that they could show with a failing case. A second reading of the same
-kind added R12 and R13. The findings are listed below with the fix and the
+kind added R12 and R13, and the project's own runs found R14 to R17 once
+the RTL was written. The findings are listed below with the fix and the
 test or run that covers each. Section numbers refer to mallee-DSF
 specification and mallee-DSF interface.
 
@@ -94,4 +95,26 @@ specification and mallee-DSF interface.
         while the tracks still sent the parity            n-1 (interface 4.2, specification
         of n-1, off the word and byte phase, and          8.3).
         could corrupt the last parity bits.
+
+   R14  The sent and underrun reports cross      low      The interface sets the lowest ring     bench run ring (events at a
+        into the ring as toggles without an               clock at 100 kHz. Each report comes at 40 ns ring clock); the limit
+        acknowledge. A ring clock below about             most once in 11,520 core cycles        itself is stated, not tested
+        9 kHz could sample two changes as one.            (interface 5.2, specification 11).
+
+   R15  The soft reset register is in a scan     high     In test modes the synchronizers'       scan shift simulation of the
+        chain and cleared the reset                       asynchronous clears follow rst_n       routed netlist (all 16
+        synchronizers whenever it shifted a 1,            alone (specification 11).              chains)
+        so chain 13 stuck at u_rst_in.
+
+   R16  From a random start with the reset       medium   The ring's clock also runs during      bench run resets from random
+        already low, the gated parity ring of             reset, so a clock edge clears it.      starts; unit test in four
+        every track encoder kept its start                                                       states
+        value, and the first row of each track
+        had wrong inner parity.
+
+   R17  A soft reset, asserted asynchronously,   low      The interface states that the start    bench runs softreset and
+        moved in_stall and the track outputs              of a reset clears the tracks at once,  ring
+        between their clock edges, against the            and in_stall rises at the next in_clk
+        interface as first written.                       edge of a soft reset (interface 3.2,
+                                                          4.1).
    ==== ======================================== ======== ====================================== ============================
