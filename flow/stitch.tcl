@@ -174,8 +174,9 @@ set tie_loads 8
 set tie_count 0
 proc tie_high {group} {
     if {$::tie_loads == 8} {
-        set ::tie_net [odb::dbNet_create $::block "scan_lockup_tie_$::tie_count"]
-        set tie [odb::dbInst_create $::block $::tie_master "scan_lockup_tie_$::tie_count"]
+        # A cell and its net of one name make the netlist illegal Verilog
+        set ::tie_net [odb::dbNet_create $::block "scan_lockup_high_$::tie_count"]
+        set tie [odb::dbInst_create $::block $::tie_master "u_scan_lockup_tie_$::tie_count"]
         [$tie findITerm L_HI] connect $::tie_net
         if {$group ne "NULL"} {
             $group addInst $tie
