@@ -118,12 +118,12 @@ in_stall changes only on rising edges of in_clk, with one exception: rst_n
 sets it to 1 at once. A soft reset raises it at the first rising edge of
 in_clk after the soft reset begins, and it stays 1 until the in_clk side has
 left reset. Transfers made while the in_clk side is in reset are ignored
-whatever in_stall shows. Out of reset it is 1 while the FIFO's free space, counted from the read
-pointer as seen in the in_clk domain and including the word being packed, is
-at or below the skid allowance. The sender synchronizes in_stall in its own
-time and may make at most 8 transfers after the rising edge at which in_stall
-rises, until it has seen in_stall fall again. A sender that keeps to this rule
-loses no data.
+whatever in_stall shows. Out of reset it is 1 while the FIFO's free space,
+counted from the read pointer as seen in the in_clk domain and including the
+word being packed, is at or below the skid allowance of two words. The sender synchronizes
+in_stall in its own time and may make at most 8 transfers after the rising
+edge at which in_stall rises, until it has seen in_stall fall again. A sender
+that keeps to this rule loses no data.
 
 3.3 Overflow
 ------------
@@ -172,9 +172,10 @@ pins, that is 128 to 224 core cycles after the last transfer of the set.
 Set n+1 follows set n directly, 11,520 cycles after the strobe of set n, if it
 is complete when the last 128 cycles of set n begin. Otherwise there is an
 underrun: the tracks hold 0 after the last bit of set n, no strobe is given,
-the underrun event is raised in the last bit cycle of set n, and readout of set n+1 starts with the lead-in at the
-later of two times, the completion of set n+1 and the end of the last bit of
-set n. The first bit then follows that time by 128 to 192 core cycles.
+the underrun event is raised in the last bit cycle of set n, and readout of
+set n+1 starts with the lead-in at the later of two times, the completion of
+set n+1 and the end of the last bit of set n. The first bit then follows that
+time by 128 to 192 core cycles.
 
 4.3 End of a run
 ----------------
@@ -265,11 +266,11 @@ active, while SRST is 1, or in the same write that sets SRST, is ignored.
 6.1 rst_n
 ---------
 
-rst_n is asserted asynchronously in every clock domain and released by a
-two-stage synchronizer in each. It must be held low for at least eight ring_clk
+rst_n is asserted asynchronously in every clock domain and released by a two-
+stage synchronizer in each. It must be held low for at least eight ring_clk
 cycles (320 ns) with all three input clocks running, which covers every
-synchronizer, pipeline and handshake in the chip. It returns every register
-to its reset value: the registers to 0, the FIFO to empty, the tracks and
+synchronizer, pipeline and handshake in the chip. It returns every register to
+its reset value: the registers to 0, the FIFO to empty, the tracks and
 trk_strobe to 0, ring_out and fault to 0, and in_stall to 1.
 
 6.2 Soft reset
