@@ -7,8 +7,10 @@ mallee-DSF run table
 =======================
 
 Each run that decided something is listed below, with its record beside this
-file. Slacks are in ns at the slow corner unless the record says otherwise,
-and area is the standard-cell area in um2 without fill.
+file. WNS and TNS are setup slack in ns at the slow corner, Hold is the worst
+hold slack over the corners timed, overflow counts global-route edges, DRC
+counts router violations, and area is the standard-cell area in um2 without
+fill.
 
 .. table:: Runs
 
@@ -17,4 +19,6 @@ and area is the standard-cell area in um2 without fill.
    ===== ============================ ============ ======= ===== ======== ======== ===== ========= ================================
    001   synthesis                    5750ebd      +0.546  0     --       --       --    --        001_first_synthesis.rst
    002   placement                    5d44153      +0.677  0     -0.658   --       --    781,498   002_first_placement.rst
+   003   GDS, 3,620 um die            333a2c2      +1.307  0     +0.048   1        0     830,280   003_first_route.rst
+   004   GDS, frozen outline          2bb6b2c      +1.419  0     +0.050   0        0     822,908   004_frozen_layout.rst
    ===== ============================ ============ ======= ===== ======== ======== ===== ========= ================================
