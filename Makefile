@@ -10,6 +10,7 @@ include mk/synth.mk
 include mk/pnr.mk
 include mk/checks.mk
 include mk/gds.mk
+include mk/handoff.mk
 
 .DEFAULT_GOAL := help
 
@@ -66,7 +67,8 @@ help:
 	@echo "make ci            model test, bench and mutants, flow to placement, proofs and checks"
 	@echo "make synth         synthesis to build/synth"
 	@echo "make place         floorplan, grid, scan and placement to build/pnr"
-	@echo "make signoff-full  the whole sign-off run on the finished layout"
+	@echo "make signoff       every result from a clean checkout, sign-off and own checks"
+	@echo "make handoff       GDS, LEF, Liberty, netlists, SPEF, SDC, pad map and read-path table"
 
 # -----------------------------------------------------------------------------
 # Placed netlist and its proof against the RTL
