@@ -72,14 +72,71 @@ netlist = ["$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_stdcell.cdl",
            "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/cdl/sg13g2_io.cdl"]
 
 # -----------------------------------------------------------------------------
-# Power: fed at the bond pads of the supply pads (frozen outline)
+# Power: fed where each supply pad's feed leaves the pad (frozen outline)
 # -----------------------------------------------------------------------------
 [power]
-sources.VDD   = [["TopMetal1",  814.0, 2415.0], ["TopMetal1", 1623.0, 2415.0], ["TopMetal1", 2614.0, 2415.0],
-                 ["TopMetal1",  814.0,  105.0], ["TopMetal1", 1623.0,  105.0], ["TopMetal1", 2614.0,  105.0]]
-sources.VSS   = [["TopMetal1",  904.0, 2415.0], ["TopMetal1", 1713.0, 2415.0], ["TopMetal1", 2704.0, 2415.0],
-                 ["TopMetal1",  904.0,  105.0], ["TopMetal1", 1713.0,  105.0], ["TopMetal1", 2704.0,  105.0]]
+sources.VDD   = [["TopMetal2",  814.0, 2237.0], ["TopMetal2", 1623.0, 2237.0], ["TopMetal2", 2614.0, 2237.0],
+                 ["TopMetal2",  814.0,  283.0], ["TopMetal2", 1623.0,  283.0], ["TopMetal2", 2614.0,  283.0]]
+sources.VSS   = [["TopMetal1",  904.0, 2218.5], ["TopMetal1", 1713.0, 2218.5], ["TopMetal1", 2704.0, 2218.5],
+                 ["TopMetal1",  904.0,  301.5], ["TopMetal1", 1713.0,  301.5], ["TopMetal1", 2704.0,  301.5]]
 sources.IOVDD = [["TopMetal1",  105.0, 1914.0], ["TopMetal1",  105.0,  688.0],
                  ["TopMetal1", 3595.0, 1901.0], ["TopMetal1", 3595.0,  705.0]]
 sources.IOVSS = [["TopMetal1",  105.0, 1832.0], ["TopMetal1",  105.0,  606.0],
                  ["TopMetal1", 3595.0, 1815.0], ["TopMetal1", 3595.0,  619.0]]
+
+# -----------------------------------------------------------------------------
+# Structure
+# -----------------------------------------------------------------------------
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock branch to another; transparent only in shift"
+
+# -----------------------------------------------------------------------------
+# Clock-domain crossings
+# -----------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_in_port.write_gray", "u_core.u_in_port.read_gray"]
+reason = "FIFO pointers in Gray code, one bit changing a step, each bit into its own two-register synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_in_port.ovf_req", "u_core.u_ring.ovf_ack"]
+reason = "overflow report and its acknowledge, toggles held until the other side has seen them"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_ring.start_toggle", "u_core.u_seq.sent_toggle", "u_core.u_seq.underrun_toggle"]
+reason = "START into the core and the sent and underrun events into the ring, toggles at most once in many periods of the receiving clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_ring.run_active_core", "u_core.u_ring.fifo_filled_core"]
+reason = "run and FIFO levels registered in core_clk and read in the ring as status bits"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_in_port.word_store"]
+to     = ["u_core.u_fill.fill_data", "u_core.u_outer.stage_a_data"]
+reason = "FIFO words, read only after the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_ring.sets"]
+to     = ["u_core.u_ring.run_sets"]
+reason = "SETS, written in an earlier frame and captured in core_clk on the synchronized START toggle"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "u_core.u_ring.soft_reset"]
+reason = "rst_n and the soft reset assert asynchronously and are released by a two-register synchronizer in each domain"
+
+# -----------------------------------------------------------------------------
+# Scan added in the layout
+# -----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = []
+stage  = "layout"
+reason = "scan flip-flops, chains and lockup latches are added after synthesis; in functional use scan_en is 0"
