@@ -130,7 +130,14 @@ reason = "SETS, written in an earlier frame and captured in core_clk on the sync
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "u_core.u_ring.soft_reset"]
+modes  = ["func"]
 reason = "rst_n and the soft reset assert asynchronously and are released by a two-register synchronizer in each domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift", "capture"]
+reason = "in test modes rst_n drives every reset directly through the synchronizers' bypass, and the tester changes it only between capture pulses"
 
 # -----------------------------------------------------------------------------
 # Scan added in the layout
