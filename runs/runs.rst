@@ -21,4 +21,5 @@ fill.
    002   placement                    5d44153      +0.677  0     -0.658   --       --    781,498   002_first_placement.rst
    003   GDS, 3,620 um die            333a2c2      +1.307  0     +0.048   1        0     830,280   003_first_route.rst
    004   GDS, frozen outline          2bb6b2c      +1.419  0     +0.050   0        0     822,908   004_frozen_layout.rst
+   005   whole sign-off run           2bb6b2c      +1.360  0     +0.039   0        0     822,908   005_signoff.rst
    ===== ============================ ============ ======= ===== ======== ======== ===== ========= ================================
