@@ -71,7 +71,17 @@ entry of their own.
 The project's own checks ran on the same layout: the read-path table (every
 leg positive, farthest bank 3 at 1.95 mm with 1.489 ns), the grid current
 against the technology LEF's DC limits (worst TopVia2 at 0.89 of 10 mA a cut,
-drop 3.41 mV), and the four-state reset run of the RTL. The routing miss
+drop 3.41 mV), the four-state reset run of the RTL (no control output
+unknown after rst_n), and the scan shift simulation of the final netlist (16
+chains, 8,082 flip-flops, every pattern out after exactly its chain's length,
+no error).
+
+DRC had not finished when the session ended. The front-end, well and four of
+the six extra-rule parts were clean; one extra-rule part held 160 markers,
+M2Fil.b 126, M3Fil.b 10 and M4Fil.b 12 (fill shapes too close to routed
+metal) and Slt.c.TM1 6 and Slt.c.TM2 6 (wide top-metal supply shapes without
+slots). The back-end, density and first extra-rule parts were still running,
+and so the run wrote no verdict and no runs/signoff.csv. The routing miss
 stays open in ``signoff/pending``: the chip's signal ports are its bond pads
 on TopMetal2, which the requirement gives to the pad ring and the locked
 layer limit counts as signal nets.
