@@ -24,6 +24,12 @@ METAL_FILL = [
     ("TopMetal2", 134,   (7.0, 7.0),  (5.0, 5.0),  3.50,  3.50),
 ]
 
+# Least space between fill shapes of one layer (the kit's xFil.b rules); fill
+# boxes of neighbouring free areas lie on grids of their own and can come
+# closer, so such boxes are taken out again
+FILL_SPACE = {8: 0.42, 10: 0.42, 30: 0.42, 50: 0.42, 67: 0.42, 126: 3.0, 134: 3.0,
+              1: 0.42, 5: 0.80}
+
 # The macros' own layout fills Metal1 to Metal4 over them
 MACRO_LAYERS = {8, 10, 30, 50}
 
@@ -170,6 +176,65 @@ def fill(region, cell, footprint, space):
     return left
 
 
+def drop_close(cells, layer, space):
+    """Takes out the fill boxes of a layer that lie closer than space to
+    another one; returns how many were taken out."""
+    indices = {cell.cell_index() for cell in cells}
+    fill_layer = layer_index(layer, FILL_DATATYPE)
+    half = um(space) // 2
+    boxes = pya.Region()
+    boxes.merged_semantics = False
+    iterator = top.begin_shapes_rec(fill_layer)
+    iterator.unselect_all_cells()
+    iterator.select_cells(list(indices))
+    boxes.insert(pya.Region(iterator))
+    grown = boxes.sized(half)
+    grown.merged_semantics = False
+    log(f"layer {layer}: {grown.count()} fill boxes")
+    close = grown.merged(False, 2)
+    log(f"layer {layer}: {close.count()} places with boxes too close")
+    if close.is_empty():
+        return 0
+    bad = grown.interacting(close)
+    bad.merged_semantics = False
+    bad_boxes = {(polygon.bbox().left + half, polygon.bbox().bottom + half,
+                  polygon.bbox().right - half, polygon.bbox().top - half) for polygon in bad.each()}
+    # The instances, single or arrays, that hold a box to be taken out
+    instances = {}
+    outlines = pya.Region()
+    outlines.merged_semantics = False
+    for instance in top.each_inst():
+        if instance.cell_index in indices:
+            box = instance.bbox()
+            instances.setdefault((box.left, box.bottom, box.right, box.top), []).append(instance)
+            outlines.insert(box)
+    touched = []
+    for polygon in outlines.interacting(bad).each():
+        box = polygon.bbox()
+        touched += instances.pop((box.left, box.bottom, box.right, box.top), [])
+    taken = 0
+    for instance in touched:
+        cell = layout.cell(instance.cell_index)
+        own = cell.bbox_per_layer(fill_layer)
+        array = instance.cell_inst
+        elements = [trans for trans in array.each_trans()] if array.is_regular_array() else [array.trans]
+        keep = []
+        for trans in elements:
+            box = own.transformed(trans)
+            if (box.left, box.bottom, box.right, box.top) in bad_boxes:
+                taken += 1
+            else:
+                keep.append(trans)
+        if len(keep) == len(elements):
+            continue
+        for trans in keep:
+            top.insert(pya.CellInstArray(instance.cell_index, trans))
+        instance.delete()
+    if taken != len(bad_boxes):
+        fail(f"layer {layer}: {len(bad_boxes)} fill boxes too close, {taken} taken out")
+    return taken
+
+
 # ------------------------------------------------------------------------------
 # Density
 # ------------------------------------------------------------------------------
@@ -242,11 +307,14 @@ for name, layer, large, small, space, keep in METAL_FILL:
         blocked += macro_boxes.sized(um(keep))
     free = inside.sized(-um(keep)) - blocked - drawn(layer, skip).sized(um(keep)) \
         - trans.sized(um(1.0 + keep)) - marks(layer, NOFILL_TYPE) - no_metal
+    cells = []
     for size in (large, small):
         width, height = (um(value) for value in size)
         cell = fill_cell(f"fill_{name}_{size[0]:g}x{size[1]:g}", [(layer, pya.Box(0, 0, width, height))])
         free = fill(free, cell, pya.Box(0, 0, width, height), um(space))
-    log(f"{name} filled")
+        cells.append(cell)
+    taken = drop_close(cells, layer, FILL_SPACE[layer])
+    log(f"{name} filled, {taken} boxes too close to another taken out")
 
 # ------------------------------------------------------------------------------
 # Active and poly fill
@@ -269,7 +337,8 @@ front_blocked = (cell_boxes + macro_boxes + pad_boxes).merged()
 front_free = inside.sized(-um(FRONT_KEEP)) - front_blocked.sized(um(FRONT_KEEP)) \
     - trans.sized(um(FRONT_KEEP)) - marks(1, NOFILL_TYPE) - marks(5, NOFILL_TYPE)
 fill(front_free, unit, unit_box, 0)
-log("Activ and GatPoly filled")
+taken = drop_close([unit], 1, FILL_SPACE[1]) + drop_close([unit], 5, FILL_SPACE[5])
+log(f"Activ and GatPoly filled, {taken} units too close to another taken out")
 
 # ------------------------------------------------------------------------------
 # Output

@@ -1,5 +1,5 @@
 #==============================================================================
-# gds.mk  Stream, seal ring, fill and picture of the final layout
+# gds.mk  Stream, seal ring, fill, slits and picture of the final layout
 #==============================================================================
 
 # Standalone, or after mk/pnr.mk in a top Makefile
@@ -45,6 +45,9 @@ $(GDS_DIR)/merge.sha256: pnr-stamp-always $(GDS_DIR)/sealring.gds
 $(GDS_DIR)/fill.sha256: pnr-stamp-always $(GDS_DIR)/$(GDS_TOP).merged.gds
 	$(call gds_stamp,$(GDS_DIR)/$(GDS_TOP).merged.gds flow/fill.py mk/gds.mk)
 
+$(GDS_DIR)/slits.sha256: pnr-stamp-always $(GDS_DIR)/$(GDS_TOP).filled.gds
+	$(call gds_stamp,$(GDS_DIR)/$(GDS_TOP).filled.gds flow/slits.py mk/gds.mk)
+
 #------------------------------------------------------------------------------
 # Stream
 #------------------------------------------------------------------------------
@@ -70,13 +73,21 @@ $(GDS_DIR)/$(GDS_TOP).merged.gds: $(GDS_DIR)/merge.sha256
 	    || { tail -n 20 $(GDS_DIR)/merge.log; exit 1; }
 	@grep -h '^Gds: ' $(GDS_DIR)/merge.log
 
-$(GDS_DIR)/$(GDS_TOP).gds: $(GDS_DIR)/fill.sha256
+$(GDS_DIR)/$(GDS_TOP).filled.gds: $(GDS_DIR)/fill.sha256
 	$(KLAYOUT) -zz -r flow/fill.py \
 	    -rd input_file=$(GDS_DIR)/$(GDS_TOP).merged.gds \
 	    -rd output_file=$@ \
 	    -rd report=$(GDS_DIR)/fill.rpt > $(GDS_DIR)/fill.log 2>&1 \
 	    || { rm -f $@; tail -n 20 $(GDS_DIR)/fill.log; exit 1; }
 	@cat $(GDS_DIR)/fill.rpt
+
+# Slits in the wide supply feeds, the last shapes of the GDS
+$(GDS_DIR)/$(GDS_TOP).gds: $(GDS_DIR)/slits.sha256
+	$(KLAYOUT) -zz -r flow/slits.py \
+	    -rd input_file=$(GDS_DIR)/$(GDS_TOP).filled.gds \
+	    -rd output_file=$@ > $(GDS_DIR)/slits.log 2>&1 \
+	    || { rm -f $@; tail -n 20 $(GDS_DIR)/slits.log; exit 1; }
+	@grep -h 'slits, wrote' $(GDS_DIR)/slits.log
 
 #------------------------------------------------------------------------------
 # Picture

@@ -4,6 +4,7 @@
 
 include = "signoff/mallee_dsf.limits.toml"
 design  = "design.json"
+patience = 4                       # the die is 9.3 mm2: the decks with the extra rules take over an hour
 
 [files]
 synth = "build/synth/mallee_dsf.synth.v"
