@@ -51,6 +51,7 @@ checks: check-scan check-reset check-grid read-path-table
 test-checks:
 	@mkdir -p $(CHECKS_DIR)
 	SIM_COMMAND="$(SIM_RUN)" VERILATOR="$(VERILATOR)" $(PYTHON) -m pytest -q --basetemp=$(CHECKS_DIR)/pytest \
-	    checks/test_scan_shift.py checks/test_reset_x.py checks/test_grid_current.py checks/test_read_path_table.py
+	    checks/test_scan_shift.py checks/test_reset_x.py checks/test_grid_current.py checks/test_read_path_table.py \
+	    checks/test_slits.py
 
 .PHONY: check-scan check-reset check-grid read-path-table checks test-checks
