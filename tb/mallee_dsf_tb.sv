@@ -1441,8 +1441,15 @@ module mallee_dsf_tb;
     #(3000 * core_period);
     expect_status(1'b0, 1'b1, 1'b0, GROUP_RUN_LENGTH, "waiting for set 0");
 
-    // Exactly three sets
-    send(SEND_SYNC, 3 * HALFWORDS_PER_SET);
+    // Exactly three sets; a START during the run is ignored (interface,
+    // 5.3), so the sets keep their numbers and the run still ends after three
+    fork
+      send(SEND_SYNC, 3 * HALFWORDS_PER_SET);
+      begin
+        wait_started(1, 300_000.0, "set 0");
+        ring_write(ADDR_CTRL, 1);
+      end
+    join
     wait_finished(3, 500_000.0, "three sets");
     repeat (2) @(posedge ring_clk);
     expect_register(ADDR_CTRL, 16'h0000, GROUP_RUN_LENGTH, "CTRL.RUN a few cycles after the last set");
