@@ -92,3 +92,9 @@ def test_wide_metal_in_a_pad_fails(folder):
     code, output, _ = run_slits(make_layout(folder, WIDE_PAD))
     assert code != 0
     assert "TopMetal2: 1 parts still wider than 30 um" in output
+
+
+def test_sparse_slits_fail(folder):
+    code, output, _ = run_slits(make_layout(folder), "slit_pitch=20")
+    assert code != 0
+    assert "TopMetal1: slits cover" in output

@@ -9,7 +9,7 @@
 # macro or the seal ring), 1 um inside its metal and clear of the vias below
 # and above it. The script finds the wide parts as the kit's rule does, puts
 # square slits on a grid into them, and stops with an error if any wide part
-# is left.
+# is left or the slits cover less than 6 % of a plate (Slt.i).
 #
 # klayout -zz -r flow/slits.py -rd input_file=IN.gds -rd output_file=OUT.gds
 #         [-rd slit_pitch=UM]
@@ -27,9 +27,12 @@ import pya
 # around), Slt.h (0.3 um to Cont and Via1 to Via4, 1 um to TopVia1 and
 # TopVia2; kept here with some margin)
 SLIT_DATATYPE = 24
-SLIT_BOX      = (3.0, 3.0)
-SLIT_PITCH    = float(globals().get("slit_pitch", 9.0))
+SLIT_BOX      = (4.0, 4.0)
+SLIT_PITCH    = float(globals().get("slit_pitch", 8.0))
 SLIT_WIDE     = 30.0
+# Slt.i: slits cover at least 6 % of any plate of metal larger than 35 x 35 um
+PLATE         = 35.0
+PLATE_SLITS   = 0.06
 SLIT_ENCLOSE  = 1.0
 SLIT_LAYERS = [
     # name        layer  vias below and above  via space
@@ -141,8 +144,20 @@ for name, layer, vias, via_space in SLIT_LAYERS:
     if not left.is_empty():
         fail(f"{name}: {left.count()} parts still wider than {SLIT_WIDE:g} um without a slit, "
              f"first at {left.bbox().to_dtype(dbu)}")
+    plates = flat(layer, DRAWN).merged().sized(-um(PLATE / 2)).sized(um(PLATE / 2))
+    lowest = None
+    for plate in plates.each():
+        plate_region = pya.Region(plate)
+        share = (slits & plate_region).area() / plate_region.area()
+        if (slits & plate_region).is_empty():
+            continue
+        lowest = share if lowest is None else min(lowest, share)
+        if share < PLATE_SLITS:
+            fail(f"{name}: slits cover {100 * share:.1f} % of the plate at {plate.bbox().to_dtype(dbu)}, "
+                 f"under {100 * PLATE_SLITS:.0f} %")
     total += slits.count()
-    log(f"{name}: {wide.count()} wide parts, {slits.count()} slits")
+    log(f"{name}: {wide.count()} wide parts, {slits.count()} slits, "
+        f"at least {100 * (lowest or 0):.1f} % of each slit plate")
 
 save = pya.SaveLayoutOptions()
 save.write_context_info = False
