@@ -22,4 +22,5 @@ fill.
    003   GDS, 3,620 um die            333a2c2      +1.307  0     +0.048   1        0     830,280   003_first_route.rst
    004   GDS, frozen outline          2bb6b2c      +1.419  0     +0.050   0        0     822,908   004_frozen_layout.rst
    005   whole sign-off run           2bb6b2c      +1.360  0     +0.039   0        0     822,908   005_signoff.rst
+   006   whole sign-off, recorded     1ea98e1      +1.360  0     +0.039   0        0     822,908   006_signoff.rst
    ===== ============================ ============ ======= ===== ======== ======== ===== ========= ================================
