@@ -87,3 +87,8 @@ max = 11520
 [[goal]]
 figure = "bench_underruns"
 max = 0
+
+# Outline fixed at RTL freeze: 3,700 x 2,520 um for 56% core utilization
+[[goal]]
+figure = "die_area_um2"
+max = 9324000
