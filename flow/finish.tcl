@@ -11,7 +11,7 @@ foreach corner $timing_corners {
         read_liberty -corner $corner $lib
     }
 }
-read_db $build_dir/route.odb
+read_db $build_dir/eco.odb
 
 set ::clock_tree_built 1
 read_sdc -mode func $sdc_file

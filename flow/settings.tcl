@@ -182,6 +182,15 @@ set cts_max_skew      0.20
 # slow, and extraction moves such paths more than the estimates show
 set hold_margin       0.10
 
+# Hold repair after detailed route aims further: the estimates before it read
+# up to 0.06 ns more hold slack at fast than extraction does
+set eco_hold_margin   0.13
+
+# Repair also buffers the nets ahead of asynchronous resets and into the SRAMs
+# where coupling could flip them. It is kept on: a glitch there resets
+# registers or writes a bank, which no timing check sees, and a layout built
+# without it (run 007) had 427 more cells and 0.17 ns less setup slack.
+
 # Delay between each output register and its pad, for hold at the pins
 set output_ports      {trk_data[*] trk_strobe ring_out fault}
 set output_delay_cell sg13g2_dlygate4sd3_1

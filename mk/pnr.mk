@@ -29,7 +29,8 @@ SCAN_INPUTS      := $(PNR_DIR)/pdn.odb $(PNR_SETTINGS) flow/scan.tcl
 PLACE_INPUTS     := $(PNR_DIR)/scan.odb $(PNR_SDC_FILES) $(PNR_SETTINGS) flow/place.tcl flow/stitch.tcl
 CTS_INPUTS       := $(PNR_DIR)/place.odb $(PNR_SDC_FILES) $(PNR_SCAN_SDC) $(PNR_SETTINGS) flow/cts.tcl
 ROUTE_INPUTS     := $(PNR_DIR)/cts.odb $(PNR_SDC_FILES) $(PNR_SCAN_SDC) $(PNR_SETTINGS) flow/route.tcl
-FINISH_INPUTS    := $(PNR_DIR)/route.odb $(PNR_SDC_FILES) $(PNR_SCAN_SDC) $(PNR_SETTINGS) flow/finish.tcl
+ECO_INPUTS       := $(PNR_DIR)/route.odb $(PNR_SDC_FILES) $(PNR_SCAN_SDC) $(PNR_SETTINGS) flow/eco.tcl
+FINISH_INPUTS    := $(PNR_DIR)/eco.odb $(PNR_SDC_FILES) $(PNR_SCAN_SDC) $(PNR_SETTINGS) flow/finish.tcl
 
 #------------------------------------------------------------------------------
 # Content stamps
@@ -68,7 +69,10 @@ $(PNR_DIR)/cts.sha256: pnr-stamp-always $(PNR_DIR)/place.odb
 $(PNR_DIR)/route.sha256: pnr-stamp-always $(PNR_DIR)/cts.odb
 	$(call pnr_stamp,$(ROUTE_INPUTS))
 
-$(PNR_DIR)/finish.sha256: pnr-stamp-always $(PNR_DIR)/route.odb
+$(PNR_DIR)/eco.sha256: pnr-stamp-always $(PNR_DIR)/route.odb
+	$(call pnr_stamp,$(ECO_INPUTS))
+
+$(PNR_DIR)/finish.sha256: pnr-stamp-always $(PNR_DIR)/eco.odb
 	$(call pnr_stamp,$(FINISH_INPUTS))
 
 pnr-stamp-always:
@@ -98,6 +102,10 @@ $(PNR_DIR)/route.odb: $(PNR_DIR)/route.sha256
 	$(call pnr_run,route)
 	@cat $(PNR_REPORTS)/route_summary.rpt
 
+$(PNR_DIR)/eco.odb: $(PNR_DIR)/eco.sha256
+	$(call pnr_run,eco)
+	@cat $(PNR_REPORTS)/eco_summary.rpt
+
 $(PNR_DIR)/final.odb: $(PNR_DIR)/finish.sha256
 	$(call pnr_run,finish)
 	@cat $(PNR_REPORTS)/final_summary.rpt
@@ -118,7 +126,7 @@ check-floorplan: $(PNR_DIR)/place.odb
 test-floorplan-check:
 	$(PYTHON) -m pytest -q checks/test_check_floorplan.py
 
-.PHONY: floorplan pdn scan place cts route finish pnr-picture check-floorplan test-floorplan-check \
+.PHONY: floorplan pdn scan place cts route eco finish pnr-picture check-floorplan test-floorplan-check \
         pnr-stamp-always
 floorplan:   $(PNR_DIR)/floorplan.odb
 pdn:         $(PNR_DIR)/pdn.odb
@@ -126,5 +134,6 @@ scan:        $(PNR_DIR)/scan.odb
 place:       $(PNR_DIR)/place.odb
 cts:         $(PNR_DIR)/cts.odb
 route:       $(PNR_DIR)/route.odb
+eco:         $(PNR_DIR)/eco.odb
 finish:      $(PNR_DIR)/final.odb
 pnr-picture: $(PNR_REPORTS)/place.png
