@@ -32,7 +32,9 @@ bench:
 # Sign-off runs
 # -----------------------------------------------------------------------------
 
-.PHONY: signoff-function signoff-early signoff-full signoff
+.PHONY: signoff-function signoff-early signoff-full signoff signoff-release
+SIGNOFF_RECORD ?= --record
+
 signoff-function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_function
 
@@ -43,13 +45,18 @@ signoff-full: gds
 	$(SIGNOFF) run $(CONFIG) --out build/signoff/mallee_dsf
 
 # Every result from a clean checkout: the layout to GDS, the whole sign-off
-# run, and the project's own checks on the final layout. The checks run even
-# when the sign-off run fails, and make fails if either did.
+# run, recorded in runs/signoff.csv, and the project's own checks on the
+# final layout. The checks run even when the sign-off run fails, and make
+# fails if either did.
 signoff: gds
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) --out build/signoff/mallee_dsf || status=1; \
+	$(SIGNOFF) run $(CONFIG) --out build/signoff/mallee_dsf $(SIGNOFF_RECORD) || status=1; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status
+
+# The release bars, on the layout that make signoff built
+signoff-release:
+	$(SIGNOFF) run $(CONFIG) --release --out build/signoff_release
 
 # -----------------------------------------------------------------------------
 # Continuous integration
