@@ -69,6 +69,7 @@ help:
 	@echo "make place         floorplan, grid, scan and placement to build/pnr"
 	@echo "make signoff       every result from a clean checkout, sign-off and own checks"
 	@echo "make handoff       GDS, LEF, Liberty, netlists, SPEF, SDC, pad map and read-path table"
+	@echo "make pad-map       pad map and package leads into doc/pad_map.rst"
 
 # -----------------------------------------------------------------------------
 # Placed netlist and its proof against the RTL
