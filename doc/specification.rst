@@ -14,9 +14,10 @@ sends each row with its RS(240,232) inner code on one of 16 serial tracks at
 one bit per core cycle. A serial register ring starts the chip and reports its
 state.
 
-The chip is built in IHP SG13G2 with a 100 MHz core clock. It holds about
-32,000 standard cells and eight RM_IHPSG13_1P_1024x64_c2_bm_bist macros inside
-a ring of 65 bonded pads, and is packaged in a 68-lead QFN. It is laid out and
+The chip is built in IHP SG13G2 with a 100 MHz core clock. It is planned at
+25,892 standard cells, the count of the first synthesis with 16 track encoders
+(run 001), with eight RM_IHPSG13_1P_1024x64_c2_bm_bist macros inside a ring of
+65 bonded pads, and is packaged in a 68-lead QFN. It is laid out and
 signed off flat as one level, mallee_dsf, with the supplies VDD, VSS, IOVDD
 and IOVSS. A hardened track encoder of about 1,000 cells would add views,
 antenna checks and a budget split at its boundary without shortening closure,
@@ -89,8 +90,8 @@ estimates and will be replaced by the counts of the first synthesis.
 
 With 16 track encoders the units add up to about 32,200 cells. TRACK_ENCODERS
 is the sizing parameter and may be 8 to 16. It is set after the first
-synthesis to the value whose count comes nearest 32,000 cells, and no unit is
-padded or cut to reach it. At 8, encoder e serves the adjacent tracks 2e and
+synthesis to the value whose count comes nearest the first estimate of 32,000
+cells, and no unit is padded or cut to reach it. At 8, encoder e serves the adjacent tracks 2e and
 2e+1 in their readout slots 8e and 8e+4, and its parity datapath makes one
 codeword update every 4 cycles.
 
