@@ -47,6 +47,9 @@ HANDOFF_FUNC_MODE := func
 HANDOFF_TEST_MODE := shift
 ifneq ($(filter-out $(HANDOFF_MODES),$(HANDOFF_FUNC_MODE) $(HANDOFF_TEST_MODE)),)
 HANDOFF_MODE_FAULT := modes $(HANDOFF_FUNC_MODE) and $(HANDOFF_TEST_MODE) are not both in $(HANDOFF_CONFIG), which lists '$(HANDOFF_MODES)'
+ifneq ($(filter handoff $(HANDOFF_DIR)/%,$(MAKECMDGOALS)),)
+$(error $(HANDOFF_MODE_FAULT))
+endif
 endif
 
 HANDOFF_INPUTS    := flow/handoff.tcl flow/settings.tcl mk/handoff.mk tools/tools.mk
