@@ -43,7 +43,8 @@
       "+test=softreset +seed=8",
       "+test=resets +seed=9",
       "+test=ring +seed=10",
-      "+test=capture +seed=11"
+      "+test=capture +seed=11",
+      "+test=release +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

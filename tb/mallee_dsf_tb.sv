@@ -41,7 +41,7 @@ module mallee_dsf_tb;
   string   test_name;
   int      seed;
   string   test_names [$] = '{"workload", "gaps", "skid", "underrun", "late", "runlength",
-                              "rst_n", "softreset", "resets", "ring", "capture"};
+                              "rst_n", "softreset", "resets", "ring", "capture", "release"};
 
   // Loop lengths, set at run time so that they are not unrolled
   int      reference_sets;
@@ -296,6 +296,7 @@ module mallee_dsf_tb;
   logic [15:0] count_model     = '0;
   logic [15:0] sets_model      = '0;
   realtime     srst_set_time   = 0.0;
+  realtime     srst_end_time   = 0.0;
   bit          srst_strobe     = 1'b0;       // trk_strobe was 1 when SRST acted
   realtime     reset_fall_time = -1.0;
 
@@ -370,6 +371,8 @@ module mallee_dsf_tb;
   int          exit_watch         = 0;       // 1 until the release, then 2
   realtime     exit_fall_time     = 0.0;
   realtime     exit_transfer_time = -1.0;
+  realtime     ignored_time       = -1.0;    // last transfer made while blocked
+  longint      release_count      = -1;      // halfwords sent in skid mode from the release
 
   function automatic logic [15:0] next_halfword();
     logic [15:0] value;
@@ -399,6 +402,11 @@ module mallee_dsf_tb;
       if (exit_watch == 1) begin
         exit_fall_time = stall_fall_time;
         exit_watch     = 2;
+      end
+      if (release_count >= 0) begin
+        send_mode     = SEND_SKID;
+        send_limit    = transfers_made + release_count;
+        release_count = -1;
       end
     end
 
@@ -446,6 +454,8 @@ module mallee_dsf_tb;
       last_transfer_time = $realtime;
       if (!sender_blocked)
         record_transfer(in_data, $realtime);
+      else
+        ignored_time = $realtime;
       if (exit_watch == 2 && !sender_blocked) begin
         exit_transfer_time = $realtime;
         exit_watch         = 0;
@@ -631,6 +641,7 @@ module mallee_dsf_tb;
   longint      ring_ready     = 0;       // first edge that may sample a start bit
   bit          request_busy   = 1'b0;
   bit          request_done   = 1'b0;
+  bit          request_lead   = 1'b0;    // a lone 1 on the edge before the first frame
 
   task automatic ring_send(input logic [23:0] frames [$], output logic [23:0] replies [$],
                            input longint first_edge = -1);
@@ -664,6 +675,19 @@ module mallee_dsf_tb;
       end
       else begin
         check(GROUP_BENCH, ring_edges < first_edge - 1, "ring frame asked for too late");
+      end
+
+      // Lone start bit where the slave must still ignore ring_in. It is not
+      // compared on ring_out, whose reply monitor would misalign if it came
+      // back.
+      if (request_lead) begin
+        check(GROUP_BENCH, ring_edges <= first_edge - 2, "lead bit asked for too late");
+        while (ring_edges < first_edge - 2) begin
+          @(posedge ring_clk);
+          #(RING_DRIVE_NS);
+        end
+        ring_in = 1'b1;
+        ring_replaced[int'((first_edge + 1) % 64)] = 1'b1;
       end
       while (ring_edges < first_edge - 1) begin
         @(posedge ring_clk);
@@ -1056,6 +1080,7 @@ module mallee_dsf_tb;
   // Words sent before the end of a soft reset are gone
   function automatic void soft_reset_end();
     srst_model      = 1'b0;
+    srst_end_time   = $realtime;
     stream_clear();
     block_release   = 1'b1;
   endfunction
@@ -1787,6 +1812,120 @@ module mallee_dsf_tb;
   endtask
 
   // ===========================================================================
+  // Test: release
+  // ===========================================================================
+
+  // The sender makes a transfer on every in_clk edge while the port is in
+  // reset, and from the release sends a set in skid mode. Only the halfwords
+  // from the first edge after in_stall falls may be kept, which the set's
+  // track bits show.
+  task automatic check_first_transfer(string what, realtime release_time);
+    check(GROUP_RESET_EXIT, exit_fall_time > release_time,
+          $sformatf("%s: in_stall fell at %0.3f ns, before the reset ended at %0.3f ns", what, exit_fall_time,
+                    release_time));
+    check(GROUP_RESET_EXIT, ignored_time > exit_fall_time - EDGE_MARGIN_NS,
+          $sformatf("%s: last ignored transfer at %0.3f ns, in_stall fell at %0.3f ns", what, ignored_time,
+                    exit_fall_time));
+    check(GROUP_RESET_EXIT, exit_transfer_time > exit_fall_time
+                            && exit_transfer_time - exit_fall_time < in_period + EDGE_MARGIN_NS,
+          $sformatf("%s: first kept transfer at %0.3f ns, in_stall fell at %0.3f ns", what, exit_transfer_time,
+                    exit_fall_time));
+  endtask
+
+  task automatic test_release();
+    logic [23:0] frames [$];
+    logic [23:0] replies [$];
+    realtime     release_time;
+    longint      first_edge;
+
+    power_up();
+
+    // rst_n at its minimum, with transfers on every edge through it
+    fault_expect = 0;
+    @(posedge ring_clk);
+    #(RESET_SKEW_NS);
+    rst_n           = 1'b0;
+    reset_fall_time = $realtime;
+    reset_model();
+    exit_watch         = 1;
+    exit_transfer_time = -1.0;
+    ignored_time       = -1.0;
+    send_through_block = 1'b1;
+    release_count      = HALFWORDS_PER_SET;
+    send(SEND_IGNORE, 1_000_000);
+    #1.0;
+    check_reset_outputs("rst_n asserted");
+    #(RESET_CYCLES * ring_period - 1.0);
+    check_reset_outputs("end of rst_n");
+    rst_n         = 1'b1;
+    release_time  = $realtime;
+    ring_ready    = ring_edges + 3;
+    block_release = 1'b1;
+
+    // START in a frame whose start bit is on the third ring_clk edge, after
+    // a 1 on the second, which the slave ignores. SETS is 0, so the run has
+    // no end. RUN reads 1 in the next frame.
+    @(posedge ring_clk);
+    #(RING_DRIVE_NS);
+    first_edge = ring_edges + 2;
+    check(GROUP_BENCH, first_edge == ring_ready, "first frame after rst_n misplaced");
+    frames.push_back(frame_of(1'b1, ADDR_CTRL, 1));
+    frames.push_back(frame_of(1'b0, ADDR_CTRL, 0));
+    request_lead = 1'b1;
+    ring_send(frames, replies, first_edge);
+    request_lead = 1'b0;
+    foreach (frames[k])
+      check_reply(frames[k], replies[k]);
+    check(GROUP_RESET_EXIT, run_expected, "START in the first frame after rst_n not taken by the bench");
+    check(GROUP_RESET_EXIT, replies[1][15:0] == 16'h0001,
+          $sformatf("CTRL reads %h in the frame after a START in the first frame after rst_n", replies[1][15:0]));
+    wait_transfers(transfers_made + 1, 2000.0, "first transfer after rst_n");
+    send_through_block = 1'b0;
+    check_first_transfer("rst_n", release_time);
+
+    // Set 0 bit-exact, then an underrun, since no set 1 follows in a run
+    // without end
+    wait_finished(1, 300_000.0, "set 0 after rst_n");
+    fault_expect = -1;
+    repeat (6) @(posedge ring_clk);
+    expect_status(1'b0, 1'b1, 1'b1, GROUP_RESET_EXIT, "after set 0 of a run without end");
+    expect_register(ADDR_CTRL, 16'h0001, GROUP_RESET_EXIT, "CTRL after set 0 of a run without end");
+    check(GROUP_FAULT, fault === 1'b1, "fault is low after the underrun");
+    fault_expect = 1;
+
+    // Soft reset, with transfers on every edge from just after it acts.
+    // START in the frame right behind the one that ends it.
+    ring_write(ADDR_SETS, 1);
+    ring_write(ADDR_CTRL, 2);
+    check(GROUP_BENCH, srst_model, "soft reset not in the bench model");
+    exit_watch         = 1;
+    exit_transfer_time = -1.0;
+    ignored_time       = -1.0;
+    send_through_block = 1'b1;
+    release_count      = HALFWORDS_PER_SET;
+    send(SEND_IGNORE, 1_000_000);
+    frames.delete();
+    frames.push_back(frame_of(1'b1, ADDR_CTRL, 0));
+    frames.push_back(frame_of(1'b1, ADDR_CTRL, 1));
+    ring_send(frames, replies);
+    foreach (frames[k])
+      check_reply(frames[k], replies[k]);
+    check(GROUP_RESET_EXIT, run_expected, "START right after the soft reset not taken by the bench");
+    wait_transfers(transfers_made + 1, 2000.0, "first transfer after the soft reset");
+    send_through_block = 1'b0;
+    check_first_transfer("soft reset", srst_end_time);
+
+    // One set, bit-exact; the transfers in reset set no OVERFLOW, and
+    // UNDERRUN and COUNT are kept through the soft reset
+    wait_finished(2, 300_000.0, "set 0 after the soft reset");
+    wait_run_low("after the run of one set");
+    final_status(GROUP_RESET_EXIT, 2, 1'b1);
+    ring_write(ADDR_STATUS, 4);
+    fault_expect = 0;
+    expect_status(1'b0, 1'b1, 1'b0, GROUP_RESET_EXIT, "after clearing UNDERRUN");
+  endtask
+
+  // ===========================================================================
   // Test: ring
   // ===========================================================================
 
@@ -2208,6 +2347,14 @@ module mallee_dsf_tb;
     wait (tests_go);
     if (test_name == "capture") begin
       test_capture();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (tests_go);
+    if (test_name == "release") begin
+      test_release();
       test_done = 1'b1;
     end
   end

@@ -42,7 +42,7 @@ RANDOM_SEEDS  = 3                            # random starts of those runs in th
 DEFAULT_RUNS  = ["+test=workload", "+test=gaps +seed=2", "+test=skid +seed=3",
                  "+test=underrun +seed=4", "+test=late +seed=5", "+test=runlength +seed=6",
                  "+test=rst_n +seed=7", "+test=softreset +seed=8", "+test=resets +seed=9",
-                 "+test=ring +seed=10", "+test=capture +seed=11"]
+                 "+test=ring +seed=10", "+test=capture +seed=11", "+test=release +seed=12"]
 
 KIT           = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
 KIT_MODELS    = [KIT / "sg13g2_io" / "verilog" / "sg13g2_io.v",
@@ -63,7 +63,7 @@ CELLS = {
 
 # As sign-off builds the bench: warnings stop nothing, registers start unique
 VERILATOR = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps",
-             "-MAKEFLAGS", "OPT_FAST=-O1 OPT_GLOBAL=-O1", "-j", "8", "-o", "bench",
+             "-MAKEFLAGS", "OPT_FAST=-O1 OPT_GLOBAL=-O1", "-j", "4", "-o", "bench",
              "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP",
              "-Wno-TIMESCALEMOD", "-Wno-ZERODLY", "--x-initial", "unique", "--x-assign", "unique",
              "-DFUNCTIONAL", "-DUNIT_DELAY="]
