@@ -1,5 +1,5 @@
 #==============================================================================
-# checks.mk  Scan, reset, grid current and read-path checks
+# checks.mk  Scan, reset, grid, floorplan and read-path checks
 #==============================================================================
 
 include tools/tools.mk
@@ -14,6 +14,7 @@ CHECK_NETLIST ?= $(firstword $(wildcard build/pnr/final.v) $(wildcard build/pnr/
 CHECK_CHAINS  ?= build/pnr/scan_chains.txt
 CHECK_DEF     ?= build/pnr/final.def
 CHECK_DB      ?= build/pnr/final.odb
+CHECK_PAD_MAP ?= doc/pad_map.rst
 
 # Sign-off outputs; CHECK_SPEF=extract times with the router's own extraction.
 # RUN_NAME names the layout run in the read-path table.
@@ -37,12 +38,17 @@ check-grid:
 	    --lef $(CHECK_LEF_DIR)/sg13g2_tech.lef \
 	    --macro-lef $(CHECK_LEF_DIR)/sg13g2_io.lef $(CHECK_LEF_DIR)/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
 
+# The whole floorplan check again on the routed layout, for its wires and vias
+check-floorplan-final:
+	$(PYTHON) checks/check_floorplan.py --def $(CHECK_DEF) --chains $(CHECK_CHAINS) \
+	    --settings flow/settings.tcl --pad-map $(CHECK_PAD_MAP)
+
 read-path-table:
 	PNR_COMMAND="$(PNR)" $(PYTHON) checks/read_path_table.py --db $(CHECK_DB) --spef $(CHECK_SPEF) \
 	    --build $(CHECKS_DIR)/read_path --output build/reports/read_path.rst --threads $(CHECK_THREADS) \
 	    --run "$(RUN_NAME)"
 
-checks: check-scan check-reset check-grid read-path-table
+checks: check-scan check-reset check-grid check-floorplan-final read-path-table
 
 #------------------------------------------------------------------------------
 # Each check on bad inputs
@@ -54,4 +60,4 @@ test-checks:
 	    checks/test_scan_shift.py checks/test_reset_x.py checks/test_grid_current.py checks/test_read_path_table.py \
 	    checks/test_slits.py
 
-.PHONY: check-scan check-reset check-grid read-path-table checks test-checks
+.PHONY: check-scan check-reset check-grid check-floorplan-final read-path-table checks test-checks
