@@ -3,7 +3,9 @@
 #                and an error where a wide part is left
 # =============================================================================
 
+import hashlib
 import shutil
+import struct
 import subprocess
 from pathlib import Path
 
@@ -30,12 +32,16 @@ macro.shapes(layout.layer(8, 0)).insert(pya.Box(0, 0, um(20), um(20)))
 top.insert(pya.CellInstArray(seal.cell_index(), pya.Trans()))
 top.insert(pya.CellInstArray(pad.cell_index(), pya.Trans(um(100), um(20))))
 top.insert(pya.CellInstArray(macro.cell_index(), pya.Trans(um(250), um(250))))
-top.shapes(layout.layer(126, 0)).insert(pya.Box(um(100), um(120), um(180), um(180)))
+top.shapes(layout.layer(126, 0)).insert(pya.Box(um(100), um(120), um(180), um(180)),
+                                        layout.properties_id([[1, "VDD"]]))
 for x in range(102, 178, 2):
     top.shapes(layout.layer(125, 0)).insert(pya.Box(um(x), um(122), um(x) + 420, um(122) + 420))
 WIDE
 layout.write(OUT)
 """
+
+# The feed without the net that the DEF's routing carries
+NO_NET = 'for shape in top.shapes(layout.layer(126, 0)).each():\n    shape.prop_id = 0'
 
 # Wide metal inside the pad cell, where no slit may go
 WIDE_PAD = 'pad.shapes(layout.layer(134, 0)).insert(pya.Box(0, 0, um(80), um(80)))'
@@ -57,6 +63,20 @@ def run_slits(gds, *options):
     done = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     print(done.stdout)
     return done.returncode, done.stdout, out
+
+
+def stream_digest(path):
+    """Digest of a GDS stream without the library and cell dates, which the
+    writer takes from the clock"""
+    data = bytearray(path.read_bytes())
+    position = 0
+    while position + 4 <= len(data):
+        length, record = struct.unpack(">HH", data[position:position + 4])
+        assert length >= 4
+        if record in (0x0102, 0x0502):
+            data[position + 4:position + length] = bytes(length - 4)
+        position += length
+    return hashlib.sha256(data).hexdigest()
 
 
 def slit_count(out):
@@ -98,3 +118,29 @@ def test_sparse_slits_fail(folder):
     code, output, _ = run_slits(make_layout(folder), "slit_pitch=20")
     assert code != 0
     assert "TopMetal1: slits cover" in output
+
+
+def test_report_gives_plate_figures(folder):
+    report = folder / "slits.rpt"
+    code, output, _ = run_slits(make_layout(folder), f"report={report}")
+    assert code == 0, output
+    rows = [line.split() for line in report.read_text().splitlines() if not line.startswith("#")]
+    assert rows[0] == ["layer", "net", "x0", "y0", "x1", "y1", "area", "loss_x", "loss_y"]
+    # Ten 4 um slits across the 80 um width, seven down the 60 um length
+    assert rows[1:] == [["TopMetal1", "VDD", "100.000", "120.000", "180.000", "180.000", "0.233", "0.467", "0.500"]]
+
+
+def test_report_leaves_the_stream_alone(folder):
+    gds = make_layout(folder)
+    code, output, out = run_slits(gds)
+    assert code == 0, output
+    plain = stream_digest(out)
+    code, output, out = run_slits(gds, f"report={folder / 'slits.rpt'}")
+    assert code == 0, output
+    assert stream_digest(out) == plain
+
+
+def test_plate_without_net_fails_the_report(folder):
+    code, output, _ = run_slits(make_layout(folder, NO_NET), f"report={folder / 'slits.rpt'}")
+    assert code != 0
+    assert "has nets []" in output

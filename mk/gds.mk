@@ -81,13 +81,16 @@ $(GDS_DIR)/$(GDS_TOP).filled.gds: $(GDS_DIR)/fill.sha256
 	    || { rm -f $@; tail -n 20 $(GDS_DIR)/fill.log; exit 1; }
 	@cat $(GDS_DIR)/fill.rpt
 
-# Slits in the wide supply feeds, the last shapes of the GDS
+# Slits in the wide supply feeds, the last shapes of the GDS. Their figures
+# in slits.rpt give the grid current check the width of the metal as drawn.
 $(GDS_DIR)/$(GDS_TOP).gds: $(GDS_DIR)/slits.sha256
 	$(KLAYOUT) -zz -r flow/slits.py \
 	    -rd input_file=$(GDS_DIR)/$(GDS_TOP).filled.gds \
-	    -rd output_file=$@ > $(GDS_DIR)/slits.log 2>&1 \
-	    || { rm -f $@; tail -n 20 $(GDS_DIR)/slits.log; exit 1; }
+	    -rd output_file=$@ \
+	    -rd report=$(GDS_DIR)/slits.rpt > $(GDS_DIR)/slits.log 2>&1 \
+	    || { rm -f $@ $(GDS_DIR)/slits.rpt; tail -n 20 $(GDS_DIR)/slits.log; exit 1; }
 	@grep -h 'slits, wrote' $(GDS_DIR)/slits.log
+	@cat $(GDS_DIR)/slits.rpt
 
 #------------------------------------------------------------------------------
 # Picture
