@@ -15,6 +15,8 @@ TOLERANCE_UM = 0.002
 CURRENT_HEADER = ["Node0 Layer", "Node0 X location", "Node0 Y location",
                   "Node1 Layer", "Node1 X location", "Node1 Y location", "Current"]
 VOLTAGE_HEADER = ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]
+SLIT_COLUMNS = ["layer", "net", "x0", "y0", "x1", "y1", "loss_x", "loss_y"]
+SLIT_WIDE_UM = 30.0
 
 
 # -----------------------------------------------------------------------------
@@ -163,6 +165,8 @@ def read_def(path, nets, lef_vias, cut_layers, macros):
                                              max(x1, x2) + half, max(y1, y2) + half)))
 
     # Supply pins of placed macros and pads
+    for net in wiring.values():
+        net["routed"] = len(net["metal"])
     start = text.index("\nCOMPONENTS ")
     pattern = re.compile(r"-\s+(\S+)\s+(\S+)\s.*?\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", re.S)
     for statement in text[start:text.index("END COMPONENTS", start)].split(";")[1:]:
@@ -176,6 +180,65 @@ def read_def(path, nets, lef_vias, cut_layers, macros):
                 for layer, rect in macro["pins"].get(pin, ()):
                     net["metal"].append((layer, placed(rect, location, match.group(5), macro["size"])))
     return wiring
+
+
+# -----------------------------------------------------------------------------
+# Slit plates
+# -----------------------------------------------------------------------------
+
+def read_slits(path):
+    """Plates of the slit stage's report with the share of their width that
+    slits take for a current along x and along y"""
+    plates, header = [], None
+    for number, line in enumerate(open(path), 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if header is None:
+            header = words
+            missing = [name for name in SLIT_COLUMNS if name not in header]
+            if missing:
+                raise ValueError(f"{path}: no column {', '.join(missing)}")
+            continue
+        if len(words) != len(header):
+            raise ValueError(f"{path} line {number}: {len(words)} fields, not {len(header)}")
+        row = dict(zip(header, words))
+        plate = {"layer": row["layer"], "net": row["net"],
+                 "box": tuple(float(row[name]) for name in ("x0", "y0", "x1", "y1")),
+                 "loss": (float(row["loss_x"]), float(row["loss_y"]))}
+        if not all(0.0 <= loss < 1.0 for loss in plate["loss"]):
+            raise ValueError(f"{path} line {number}: width lost {row['loss_x']} and {row['loss_y']}")
+        plates.append(plate)
+    if header is None:
+        raise ValueError(f"{path}: no header")
+    return plates
+
+
+def apply_slits(wiring, plates):
+    """Each routed supply shape inside a slit plate takes the plate's loss.
+    A plate that matches no shape, or a shape wide enough for slits that
+    no plate covers, means the report is of another layout."""
+    lines = []
+    for name, net in wiring.items():
+        net["slit"] = {}
+        for plate in (plate for plate in plates if plate["net"] == name):
+            x0, y0, x1, y1 = plate["box"]
+            found = 0
+            for index, (layer, rect) in enumerate(net["metal"][:net["routed"]]):
+                overlap = max(0.0, min(rect[2], x1) - max(rect[0], x0)) * max(0.0, min(rect[3], y1) - max(rect[1], y0))
+                if layer == plate["layer"] and overlap >= 0.5 * (rect[2] - rect[0]) * (rect[3] - rect[1]) > 0:
+                    net["slit"][index] = plate["loss"]
+                    found += 1
+            if not found:
+                raise ValueError(f"slit plate of {name} on {plate['layer']} at {plate['box']} matches no DEF shape")
+            lines.append(f"{name:4} {plate['layer']:10} slit plate ({x0:.2f}, {y0:.2f}) ({x1:.2f}, {y1:.2f}) "
+                         f"loses {100 * plate['loss'][0]:.1f} % of its width along x, "
+                         f"{100 * plate['loss'][1]:.1f} % along y")
+        for index, (layer, rect) in enumerate(net["metal"][:net["routed"]]):
+            if min(rect[2] - rect[0], rect[3] - rect[1]) > SLIT_WIDE_UM and index not in net["slit"]:
+                raise ValueError(f"no slit figures for the {name} plate on {layer} at "
+                                 f"({rect[0]:.2f}, {rect[1]:.2f}) ({rect[2]:.2f}, {rect[3]:.2f})")
+    return lines
 
 
 # -----------------------------------------------------------------------------
@@ -205,19 +268,20 @@ class Index:
 # -----------------------------------------------------------------------------
 
 def check_current(path, wiring, technology):
-    """Worst density by layer, lines over the limit, and the count judged
-    at minimum width or one cut because no DEF shape holds them"""
+    """Worst density by layer, lines over the limit, the count judged at
+    minimum width or one cut because no DEF shape holds them, and the worst
+    density by layer of the wires whose narrowest point is a slit plate"""
     order, limits, cut_layers, _, min_widths = technology
     metal, cuts = Index(), Index()
-    for layer, rect in wiring["metal"]:
-        metal.add(layer, rect, None)
+    for index, (layer, rect) in enumerate(wiring["metal"]):
+        metal.add(layer, rect, wiring["slit"].get(index))
     arrays = []
     for layer, rect, count in wiring["vias"]:
         cuts.add(layer, rect, len(arrays))
         arrays.append({"layer": layer, "cuts": count, "current": 0.0,
                        "at": ((rect[0] + rect[2]) / 2, (rect[1] + rect[3]) / 2)})
 
-    worst, over, outside = {}, [], 0
+    worst, over, outside, plates = {}, [], 0, {}
 
     def judge(layer, density, x, y, unit):
         if density > worst.get(layer, (-1.0,))[0]:
@@ -237,18 +301,23 @@ def check_current(path, wiring, technology):
             milliamps = abs(amperes) * 1e3
 
             # Wire: the narrowest cross-section at five points along it,
-            # each the widest shape there, since pad rails abut cell to cell
+            # each the widest shape there, since pad rails abut cell to cell.
+            # A slit plate counts with the width that its slits leave.
             if layer0 == layer1:
                 along_x = abs(x1 - x0) >= abs(y1 - y0)
                 widths = []
                 for step in (0.0, 0.25, 0.5, 0.75, 1.0):
-                    here = [rect[3] - rect[1] if along_x else rect[2] - rect[0]
-                            for rect, _ in metal.around(layer0, x0 + step * (x1 - x0), y0 + step * (y1 - y0))]
-                    widths.append(max(here, default=0.0))
-                if min(widths) == 0.0:
+                    here = [((rect[3] - rect[1]) * (1 - (loss or (0.0, 0.0))[0]) if along_x
+                             else (rect[2] - rect[0]) * (1 - (loss or (0.0, 0.0))[1]), loss is not None)
+                            for rect, loss in metal.around(layer0, x0 + step * (x1 - x0), y0 + step * (y1 - y0))]
+                    widths.append(max(here, default=(0.0, False)))
+                width, slit = min(widths)
+                if width == 0.0:
                     outside += 1
-                    widths = [min_widths[layer0]]
-                judge(layer0, milliamps / min(widths), x0, y0, "mA/um")
+                    width = min_widths[layer0]
+                judge(layer0, milliamps / width, x0, y0, "mA/um")
+                if slit and milliamps / width > plates.get(layer0, (-1.0,))[0]:
+                    plates[layer0] = (milliamps / width, x0, y0)
                 continue
 
             # Via: summed over the array under either end
@@ -265,7 +334,7 @@ def check_current(path, wiring, technology):
 
     for array in arrays:
         judge(array["layer"], array["current"] / array["cuts"], *array["at"], "mA/cut")
-    return worst, over, outside
+    return worst, over, outside, plates
 
 
 def check_drop(path, supply):
@@ -297,6 +366,7 @@ def main():
     parser.add_argument("--lef", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                       "platforms", "ihp-sg13g2", "lef", "sg13g2_tech.lef"))
     parser.add_argument("--macro-lef", nargs="*", default=[], help="LEFs of pads and macros whose pins carry grid current")
+    parser.add_argument("--slits", required=True, help="slit figures of the GDS stage")
     parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
     parser.add_argument("--supply", type=float, default=1.2)
     parser.add_argument("--drop-pct", type=float, default=3.0)
@@ -309,15 +379,20 @@ def main():
         if not limits:
             raise ValueError(f"{args.lef}: no DCCURRENTDENSITY")
         wiring = read_def(args.def_file, args.nets, lef_vias, cut_layers, read_macros(args.macro_lef))
+        for line in apply_slits(wiring, read_slits(args.slits)):
+            print(line)
         for net in args.nets:
-            worst, over, outside = check_current(os.path.join(args.ir, f"{net}.current.csv"),
-                                                 wiring[net], technology)
+            worst, over, outside, plates = check_current(os.path.join(args.ir, f"{net}.current.csv"),
+                                                         wiring[net], technology)
             for layer in order:
                 if layer in worst:
                     density, x, y = worst[layer]
                     unit = "mA/cut" if layer in cut_layers else "mA/um"
                     print(f"{net:4} {layer:10} worst {density:9.4f} {unit:6} limit {limits[layer]:5.2f} "
                           f"at ({x:.2f}, {y:.2f})")
+            for layer, (density, x, y) in plates.items():
+                print(f"{net:4} {layer:10} worst {density:9.4f} mA/um  limit {limits[layer]:5.2f} "
+                      f"at ({x:.2f}, {y:.2f}) on a slit plate")
             for line in over[:20]:
                 print(f"{net:4} over the limit: {line}")
             if outside:

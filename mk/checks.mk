@@ -15,6 +15,7 @@ CHECK_CHAINS  ?= build/pnr/scan_chains.txt
 CHECK_DEF     ?= build/pnr/final.def
 CHECK_DB      ?= build/pnr/final.odb
 CHECK_PAD_MAP ?= doc/pad_map.rst
+CHECK_SLITS   ?= build/gds/slits.rpt
 
 # Sign-off outputs; CHECK_SPEF=extract times with the router's own extraction.
 # RUN_NAME names the layout run in the read-path table.
@@ -34,7 +35,7 @@ check-reset:
 	SIM_COMMAND="$(SIM_RUN)" $(PYTHON) checks/reset_x.py --build $(CHECKS_DIR)/reset_x
 
 check-grid:
-	$(PYTHON) checks/grid_current.py --ir $(SIGNOFF_OUT)/ir --def $(CHECK_DEF) \
+	$(PYTHON) checks/grid_current.py --ir $(SIGNOFF_OUT)/ir --def $(CHECK_DEF) --slits $(CHECK_SLITS) \
 	    --lef $(CHECK_LEF_DIR)/sg13g2_tech.lef \
 	    --macro-lef $(CHECK_LEF_DIR)/sg13g2_io.lef $(CHECK_LEF_DIR)/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
 
