@@ -118,3 +118,39 @@ specification and mallee-DSF interface.
         interface as first written.                       edge of a soft reset (interface 3.2,
                                                           4.1).
    ==== ======================================== ======== ====================================== ============================
+
+Each finding's covering test or run was run on the layout of the hold ECO,
+with the results below. Sign-off checks are those of the whole sign-off
+run 008; the unit test and the floorplan check were run on their own.
+
+.. table:: Results of the covering tests and runs
+
+   ==== ================================================ ========================
+   Id   Test or run                                      Result
+   ==== ================================================ ========================
+   R1   bench runs workload and underrun                 pass (run 008, bench)
+   R2   bench run underrun                               pass (run 008, bench)
+   R3   bench run softreset                              pass (run 008, bench)
+   R4   bench runs skid and ring                         pass (run 008, bench)
+   R5   tests/unit_trk_enc_tb.sv, encoders 0 and 7       pass, 6 of 6 runs
+   R6   electrical items at every corner                 pass (run 008)
+   R7   output hold in func at slow and fast             pass, +0.397 ns or more
+                                                         (run 008)
+   R8   floorplan check, macro positions                 pass (CI, run 008
+                                                         layout)
+   R9   bench runs workload and gaps                     pass, 11,520 cycles, no
+                                                         underrun (run 008)
+   R10  read-path table, floorplan check                 pass, every leg met
+                                                         (run 008)
+   R11  first synthesis cell count                       25,892 cells, ties and
+                                                         buffers apart (run 001)
+   R12  bench run runlength                              pass (run 008, bench)
+   R13  bench run late                                   pass (run 008, bench)
+   R14  bench run ring                                   pass (run 008, bench);
+                                                         the 100 kHz limit is
+                                                         stated, not tested
+   R15  scan shift simulation, all 16 chains             pass (run 008 layout)
+   R16  bench run resets from random starts, unit test   pass (run 008, bench;
+        in four states                                   unit test 6 of 6)
+   R17  bench runs softreset and ring                    pass (run 008, bench)
+   ==== ================================================ ========================

@@ -23,4 +23,6 @@ fill.
    004   GDS, frozen outline          2bb6b2c      +1.419  0     +0.050   0        0     822,908   004_frozen_layout.rst
    005   whole sign-off run           2bb6b2c      +1.360  0     +0.039   0        0     822,908   005_signoff.rst
    006   whole sign-off, recorded     1ea98e1      +1.360  0     +0.039   0        0     822,908   006_signoff.rst
+   007   GDS, hold ECO after routing  ea6ff48      +1.357  0     +0.140   0        0     836,614   007_hold_eco.rst
+   008   whole sign-off, recorded     6305097      +1.357  0     +0.140   0        0     836,614   008_signoff.rst
    ===== ============================ ============ ======= ===== ======== ======== ===== ========= ================================

@@ -1,16 +1,16 @@
 name,figure,value
 mallee_dsf,bench_subset_cycles,11520
 mallee_dsf,bench_underruns,0
-mallee_dsf,cell_area_um2,822908
+mallee_dsf,cell_area_um2,836614
 mallee_dsf,core_area_um2,5.25817e+06
 mallee_dsf,die_area_um2,9.324e+06
 mallee_dsf,excepted_endpoints,577
 mallee_dsf,exceptions,22
-mallee_dsf,hold_slack_ns,0.039116
+mallee_dsf,hold_slack_ns,0.140293
 mallee_dsf,max_delays_ns,10
 mallee_dsf,period_ns,10
-mallee_dsf,power_mw,102.187
-mallee_dsf,setup_slack_ns,1.35973
+mallee_dsf,power_mw,102.475
+mallee_dsf,setup_slack_ns,1.35665
 mallee_dsf,synth_cells,25861
 mallee_dsf,timed_endpoints,59895
-mallee_dsf,wire_length_um,3.30877e+06
+mallee_dsf,wire_length_um,3.32595e+06
