@@ -3,7 +3,7 @@
 .. ===========================================================================
 
 .. The sign-off run that every measured figure below comes from
-.. |run| replace:: run 006
+.. |run| replace:: run 008
 
 =============================
 mallee-DSF integration notes
@@ -25,11 +25,12 @@ than its layout, are marked as estimates.
 =================
 
 ``make handoff`` writes the views below into ``build/handoff/``. It reads the
-routed database in ``build/pnr``, the GDS in ``build/gds`` and the sign-off
-run in ``build/signoff/mallee_dsf``, and builds the first two when they are
-missing or out of date. Like the layout stages, each view is written again
-only when the content of its inputs changes, and the logs and content stamps
-stay in ``build/handoff_work/``. With the layout and the sign-off run in
+final layout database in ``build/pnr``, which the finish stage writes after
+routing and the hold ECO on the routed layout, the GDS in ``build/gds`` and
+the sign-off run in ``build/signoff/mallee_dsf``. It builds the first two
+when they are missing or out of date. Like the layout stages, each view is
+written again only when the content of its inputs changes, and the logs and
+content stamps stay in ``build/handoff_work/``. With the layout and the sign-off run in
 place, the whole set takes about 50 s.
 
 .. table:: Hand-off views
@@ -134,7 +135,8 @@ below.
    ============================ ================== ===========================================
    Ports                        Related pin        Arcs
    ============================ ================== ===========================================
-   core_clk, in_clk, ring_clk   none               clock pins, minimum period and pulse width
+   core_clk, in_clk, ring_clk   none               clock pins, clock tree latency, minimum
+                                                   period and pulse width
    in_data[15:0], in_valid      in_clk             setup and hold, rising edge
    ring_in                      ring_clk           setup and hold, rising edge
    rst_n                        core_clk, in_clk,  setup only, from its maximum delay of 10 ns
@@ -150,7 +152,7 @@ The track outputs and trk_clk are both timed from core_clk, so their skew at
 the pins is the difference between the two arcs. The model leaves out path
 exceptions given with -to or -through, among them the one-period bound on
 in_stall, so it can be tighter than the constraints there. Its voltage map
-holds VDD only.
+holds VDD and VSS only.
 
 1.6 Settings
 ------------
@@ -162,7 +164,7 @@ The make variables below choose what the views are made from.
    =================== ============================== ==================================
    Variable            Default                        Meaning
    =================== ============================== ==================================
-   ``HANDOFF_PNR``     ``build/pnr``                  folder of the routed database
+   ``HANDOFF_PNR``     ``build/pnr``                  folder of the final database
    ``HANDOFF_GDS``     ``build/gds/mallee_dsf.gds``   GDS handed off
    ``HANDOFF_SIGNOFF`` ``build/signoff/mallee_dsf``   sign-off run whose parasitics
                                                       are used
@@ -212,27 +214,29 @@ are listed below with the nominal voltages of the specification, section 15.
 VDD and VSS feed the core ring and the grid on TopMetal1 and TopMetal2, and
 through them the cells and the SRAMs. IOVDD and IOVSS feed the pad ring.
 Every supply pad must be bonded, because the grid and its drop are analysed
-with each supply fed at its bond pads alone (``signoff/mallee_dsf.toml``,
-power sources).
+with VDD and VSS fed only at their twelve pads, at the point where each pad's
+feed leaves the pad (``signoff/mallee_dsf.toml``, power sources). IOVDD and
+IOVSS feed no logic cell or macro, so their drop is not analysed.
 
 The power over the sustained workload of the testbench (448 us) is listed
-below by supply. It was computed by |run| at the typical
-corner with the workload's activity and the typical SPEF. The SRAMs have a
-typical-only power model, so their figure, and every total that holds it, is
-an estimate.
+below by supply. It was computed by |run| at the typical corner with the
+workload's activity and the typical SPEF. The activity comes from a
+simulation without cell delays, so glitch power is not included. The SRAMs
+have a typical-only power model, so their figure, and every total that holds
+it, is an estimate.
 
 .. table:: Power at the workload, typical corner, |run|
 
    ====== ============================== ============ ==============
    Supply Part                           Power        Current
    ====== ============================== ============ ==============
-   VDD    logic, registers and clock     41.6 mW
+   VDD    logic, registers and clock     41.9 mW
    VDD    SRAMs (estimate)               12.0 mW
-   VDD    total (estimate)               53.6 mW      44.7 mA
+   VDD    total (estimate)               53.9 mW      44.9 mA
    IOVDD  output pads                    48.5 mW
    IOVDD  input pads                     0.1 mW
    IOVDD  total                          48.6 mW      14.7 mA
-   all    chip (estimate)                102.2 mW
+   all    chip (estimate)                102.5 mW
    ====== ============================== ============ ==============
 
 The report gives power by instance, not by supply pin. The pad cells are
@@ -241,8 +245,8 @@ from VDD according to the kit's Liberty. Most of
 the pad power (42.7 mW) switches the 10 pF board loads of the 21 outputs.
 The clock network takes 7.9 mW of the VDD figure.
 
-The worst static drop in |run| is 3.26 mV (0.27 %) on VDD and 3.41 mV
-(0.28 %) on VSS, against the specification's limit of 3 % (36 mV) on each.
+The worst static drop in |run| is 3.27 mV (0.27 %) on VDD and 3.43 mV
+(0.29 %) on VSS, against the specification's limit of 3 % (36 mV) on each.
 It is an estimate, because the SRAMs draw their current at the pins of their
 abstract with the typical-only power model.
 
@@ -253,8 +257,8 @@ abstract with the typical-only power model.
 ----------
 
 Three clocks enter at pads and one leaves with the track bus. They are
-listed below with the clock latency from the pad to the registers that
-sign-off reports in |run|.
+listed below with the mean clock latency from the pad to the port registers
+in functional use that sign-off reports in |run|.
 
 .. table:: Clocks
 
@@ -289,7 +293,7 @@ hold at the corner named.
    =========================== ============== ===================================== ========= ===============
    Ports                       Reference      Budget                                Setup     Hold
    =========================== ============== ===================================== ========= ===============
-   in_data[15:0], in_valid     rising in_clk  input delay 1.0 ns minimum and 5.0 ns +3.25 ns  +0.69 ns, typ
+   in_data[15:0], in_valid     rising in_clk  input delay 1.0 ns minimum and 5.0 ns +3.25 ns  +0.74 ns, fast
                                               maximum (interface, 3.1)
    in_stall                    in_clk         one in_clk period from its register,  +3.24 ns  --
                                               synchronized by the sender
@@ -305,9 +309,11 @@ hold at the corner named.
                                               section 5
    =========================== ============== ===================================== ========= ===============
 
-Sign-off measures a clock skew of 0.16 ns between the port registers in
-|run|. The setup slack of the whole die is +1.36 ns (slow) and its hold slack
-+0.04 ns (fast).
+Sign-off measures a clock skew of at most 0.13 ns between the port registers
+of one clock in functional use in |run|, and 0.17 ns in the test modes, in
+which 3,014 registers are timed from or to the pins. Both are at the slow
+corner. The setup slack of the whole die is +1.36 ns (slow) and its hold slack
++0.14 ns (fast).
 
 5. Resets and test pins
 =======================
@@ -391,9 +397,17 @@ outputs (specification, section 13).
 8. Sign-off status
 ==================
 
-The chip is not signed off. ``signoff/pending`` lists each open item of the
-last whole sign-off run with its figure. In |run| these are the signal ports
-on their TopMetal2 bond pads, counted against the top routing layer, and four
-DRC markers of slit density on TopMetal1. The slits are mended in the GDS
-handed off, but a DRC run on it has not yet finished every part. The views are those of the best routed
-database.
+The chip is not signed off, because only a whole sign-off run that gives
+SIGNOFF PASS signs it off. |run| gave SIGNOFF OPEN with a single open item,
+the routing check's top_layer. It counts the 45 signal ports, which are bond
+pads on TopMetal2, as signal nets above Metal5, so it cannot pass on a chip
+with pads. ``signoff/pending`` lists it as a fault of the command (a
+``tool:`` row). On the routed layout the floorplan check's routing-layer item
+stands in for it. ``make check-floorplan-final`` joined ``make signoff``
+after |run| and passes on that run's final DEF, with every signal wire and
+via on Metal2 to Metal5 and only the 45 pad-ring shapes above.
+
+DRC of the GDS handed off, with seal ring, fill and slits, was clean in
+|run|. The command does not count the 833 markers of the Pad.fR rules that
+lie inside the kit's pad cells, where a bond pad meets its I/O cell. The
+views are those of the layout of |run|, the best routed database.
