@@ -25,4 +25,5 @@ fill.
    006   whole sign-off, recorded     1ea98e1      +1.360  0     +0.039   0        0     822,908   006_signoff.rst
    007   GDS, hold ECO after routing  ea6ff48      +1.357  0     +0.140   0        0     836,614   007_hold_eco.rst
    008   whole sign-off, recorded     6305097      +1.357  0     +0.140   0        0     836,614   008_signoff.rst
+   009   make signoff, release 1.0    fe96d36      +1.357  0     +0.140   0        0     836,614   009_release_signoff.rst
    ===== ============================ ============ ======= ===== ======== ======== ===== ========= ================================
