@@ -53,8 +53,8 @@ limits. ``make handoff`` then built every hand-off view from this run in 56 s;
 ``doc/read_path.rst`` was regenerated from it, and ``make pad-map`` gave a
 pad map identical to the committed one.
 
-The release bars (``signoff run --release``) were started on the same
-checkout at 19:58; run 010 records them. The patience of the configuration
+The release bars (``signoff run --release``) were run on the same
+checkout from 19:58; run 010 records them. The patience of the configuration
 stays at 4. The command does not state the time-out that it multiplies, and
 DRC took 90 to 97 minutes in runs 008 and 009, so a smaller value was not
 tried at the cost of a whole run.

@@ -26,4 +26,5 @@ fill.
    007   GDS, hold ECO after routing  ea6ff48      +1.357  0     +0.140   0        0     836,614   007_hold_eco.rst
    008   whole sign-off, recorded     6305097      +1.357  0     +0.140   0        0     836,614   008_signoff.rst
    009   make signoff, release 1.0    fe96d36      +1.357  0     +0.140   0        0     836,614   009_release_signoff.rst
+   010   release bars, release 1.0    fe96d36      +1.357  0     +0.140   0        0     836,614   010_release_bars.rst
    ===== ============================ ============ ======= ===== ======== ======== ===== ========= ================================
