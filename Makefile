@@ -11,6 +11,7 @@ include mk/pnr.mk
 include mk/checks.mk
 include mk/gds.mk
 include mk/handoff.mk
+include mk/eco.mk
 
 .DEFAULT_GOAL := help
 

@@ -34,7 +34,7 @@ clock that times each one.
    ring_clk         in    --         register ring clock, 100 kHz to 25 MHz
    ring_in          in    ring_clk   ring frames in
    ring_out         out   ring_clk   ring frames out
-   fault            out   ring_clk   OR of the sticky status bits
+   fault            out   ring_clk   OR of the sticky status bits that MASK enables
    core_clk         in    --         core clock, 100 MHz (25 MHz in test modes)
    rst_n            in    async      chip reset, active low
    test_mode        in    static     1 selects the scan modes
@@ -219,15 +219,16 @@ The slave recognizes a frame when it samples a 1 while no frame is in
 progress, and takes the next 23 bits as the rest of it. The bit after bit 23
 may be the start of the next frame. ring_out repeats ring_in two ring_clk
 cycles later, bit for bit, with one change: in a read of an implemented
-register (addresses 0 to 3) the data field is replaced by the register's value
+register (addresses 0 to 4) the data field is replaced by the register's value
 as it was when bit 7 was sampled. A frame to any other address passes
 unchanged, and a write to it has no effect. A write takes effect one ring_clk
-cycle after bit 23 is sampled.
+cycle after bit 23 is sampled. In release 1.0 only addresses 0 to 3 are
+implemented, and a frame to address 4 passes unchanged.
 
 5.2 Registers
 -------------
 
-The four registers are listed below. Bits that are not listed read 0 and
+The five registers are listed below. Bits that are not listed read 0 and
 ignore writes.
 
 .. table:: Registers
@@ -243,10 +244,20 @@ ignore writes.
    1     STATUS   2      UNDERRUN, sticky, write 1 to clear
    2     COUNT    15:0   sub data sets sent since rst_n, wraps; a write loads it
    3     SETS     15:0   run length in sub data sets, 0 for no end; read at START
+   4     MASK     0      OVERFLOW enable onto fault, read and write, 1 after
+                         rst_n
+   4     MASK     2      UNDERRUN enable onto fault, read and write, 1 after
+                         rst_n
    ===== ======== ====== ======================================================
 
-fault is 1 one ring_clk cycle after either sticky bit is set, and 0 one cycle
-after both are clear. The core reports a sent set and an underrun at most once
+fault is 1 one ring_clk cycle after a sticky bit is 1 while its MASK enable is
+1, and 0 one cycle after no sticky bit with its enable at 1 is left. The
+sticky bits are set by their events whatever MASK holds, and a STATUS read
+shows them all. A MASK write changes the enables one ring_clk cycle after bit
+23, and fault follows the new enables one cycle after that. Because MASK is
+set to 1 by rst_n and is not touched by a soft reset, a controller that never
+writes it sees the fault of release 1.0, where MASK does not exist and fault
+is 1 one cycle after either sticky bit is set. The core reports a sent set and an underrun at most once
 in 11,520 core cycles, and the ring samples each report within three ring_clk
 cycles, so ring_clk must not be slower than 100 kHz for every report to
 count. STATUS.EMPTY and CTRL.RUN reach the ring through
@@ -270,8 +281,9 @@ rst_n is asserted asynchronously in every clock domain and released by a two-
 stage synchronizer in each. It must be held low for at least eight ring_clk
 cycles (320 ns) with all three input clocks running, which covers every
 synchronizer, pipeline and handshake in the chip. It returns every register to
-its reset value: the registers to 0, the FIFO to empty, the tracks and
-trk_strobe to 0, ring_out and fault to 0, and in_stall to 1.
+its reset value: the registers to 0 and the MASK enables to 1, the FIFO to
+empty, the tracks and trk_strobe to 0, ring_out and fault to 0, and in_stall
+to 1.
 
 6.2 Soft reset
 --------------
@@ -279,7 +291,7 @@ trk_strobe to 0, ring_out and fault to 0, and in_stall to 1.
 While CTRL.SRST is 1 the core and the in_clk side of the FIFO are held in
 reset: buffered data is discarded, a run in progress ends at once with the
 tracks at 0, and in_stall is 1. The ring and its registers are not reset.
-COUNT and the sticky bits keep their values, and neither a soft reset nor its
+COUNT, MASK and the sticky bits keep their values, and neither a soft reset nor its
 end creates an event. A soft reset acts one ring_clk cycle after the end of
 the frame that writes it, and is held until a later write clears SRST, so it
 always lasts a whole frame (24 ring_clk cycles) or more. Its minimum length is
@@ -319,6 +331,13 @@ Where two requests can meet on one resource, the outcome is fixed as follows.
    one ring cycle
    COUNT write and a sent event in one       COUNT takes the written value plus
    ring cycle                                one
+   MASK write and a sticky event in one      the bit is set; fault follows the
+   ring cycle                                bit and the new enable one cycle
+                                             later
+   MASK write and a STATUS clear             cannot meet: a frame writes one
+                                             register, so the two writes act
+                                             in cycles 24 or more apart, each
+                                             one cycle after its own frame
    START and SRST in one write               SRST acts, no run starts
    START during a run                        ignored
    ring access during a soft reset           served as usual; CTRL reads

@@ -299,8 +299,12 @@ into that report, and the sticky bit is set in either case.
 =================
 
 ring_slave shifts each frame through with a fixed delay and holds the
-registers CTRL, STATUS, COUNT and SETS of mallee-DSF interface, section 5. The
-sticky bits, COUNT and fault are ring_clk registers. A clear or a write acts
+registers CTRL, STATUS, COUNT, SETS and MASK of mallee-DSF interface, section
+5. The sticky bits, COUNT, the two MASK enables and fault are ring_clk
+registers, and fault is registered from the sticky bits gated by their
+enables. MASK came in release 1.1 as an ECO on the routed layout of release
+1.0 (section 18). Release 1.0 holds the first four registers only, and its
+fault is the registered OR of the two sticky bits. A clear or a write acts
 where the bit is held and needs no path back to the clock of the event. The
 outcome when a clear or a write meets an event is given in mallee-DSF
 interface, section 7.
