@@ -45,14 +45,16 @@ signoff-early: place
 signoff-full: gds
 	$(SIGNOFF) run $(CONFIG) --out build/signoff/mallee_dsf
 
-# Every result from a clean checkout: the layout to GDS, the whole sign-off
-# run, recorded in runs/signoff.csv, and the project's own checks on the
-# final layout. The checks run even when the sign-off run fails, and make
-# fails if either did.
+# Every result from a clean checkout: release 1.0 and the fault mask ECO,
+# each to GDS, each with its whole sign-off run, recorded in runs/signoff.csv,
+# and the project's own checks on each final layout. Every step runs even
+# when one before it fails, and make fails if any did.
 signoff: gds
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) --out build/signoff/mallee_dsf $(SIGNOFF_RECORD) || status=1; \
 	$(MAKE) -k checks || status=1; \
+	$(MAKE) eco-signoff || status=1; \
+	$(MAKE) -k eco-checks || status=1; \
 	exit $$status
 
 # The release bars, on the layout that make signoff built
@@ -64,7 +66,8 @@ signoff-release:
 # -----------------------------------------------------------------------------
 
 .PHONY: ci
-ci: model-test test-floorplan-check test-checks signoff-function place check-floorplan equiv-place signoff-early
+ci: model-test test-floorplan-check test-checks signoff-function eco-function place check-floorplan equiv-place \
+    signoff-early
 
 # -----------------------------------------------------------------------------
 # Help
@@ -78,6 +81,8 @@ help:
 	@echo "make signoff       every result from a clean checkout, sign-off and own checks"
 	@echo "make handoff       GDS, LEF, Liberty, netlists, SPEF, SDC, pad map and read-path table"
 	@echo "make pad-map       pad map and package leads into doc/pad_map.rst"
+	@echo "make eco-layout    the fault mask ECO on the release's routed database"
+	@echo "make eco-signoff   the ECO to GDS and its whole sign-off run"
 
 # -----------------------------------------------------------------------------
 # Placed netlist and its proof against the RTL

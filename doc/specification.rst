@@ -707,3 +707,44 @@ command does not: utilization, pad sides and order, macro orientation and
 halos, routing layers, the scan chains by a shift simulation, four-state
 outputs after reset, grid current density, and the table of read-path slack
 per bank with the farthest bank named.
+
+18. Release 1.1: the fault mask ECO
+===================================
+
+Release 1.1 adds the register MASK of mallee-DSF interface, section 5.2, to
+release 1.0 without a new layout. The RTL and bench change is the patch
+``eco/fault_mask/fault_mask.patch``, which make applies to a copy of the
+checkout, and the copy's synthesis is the reference netlist of the change.
+The release's RTL, scripts and routed database stay as they are.
+
+The ECO script ``eco/fault_mask/eco.tcl`` edits the release's final routed
+database. It finds the ring slave's registers by their RTL names and adds
+the gates of the change beside them, as listed below, and removes the OR
+gate that fed the fault register. Every start cell keeps its place, since
+start cells are locked while the new cells are legalized into free sites.
+Only the nets whose pins changed are routed again. Timing repair runs only
+where a release margin (setup 0 ns, hold 0.13 ns) is missed. Fill, slits,
+seal ring and GDS are then made again from the ECO's DEF.
+
+.. table:: Logic of the change
+
+   ==================================== ===========================================
+   Function                             Cells
+   ==================================== ===========================================
+   address 4 decode                     nor3, and2
+   write of MASK at bit 23              and4, nor2b, and4
+   two enable registers                 scan flip-flop, mux2 and inverter each
+   fault from the enabled sticky bits   a22oi, inverter (in place of an or2)
+   MASK into the data field at bit 6    nor3, and4, and2, two mux2, nor2b
+   substitution on ring_out             or2, nor2b, and3, mux2
+   ==================================== ===========================================
+
+The enable registers store the complement of each enable, so that the reset
+of rst_n sets the enables to 1 with the chip's usual reset flip-flop. They
+hang on the clock leaf, reset and scan enable nets of the nearest ring
+registers that can take two more loads within the fanout limit of 8, and
+join the scan chain that passes their clock neighbour, just ahead of it and
+on the same leaf, so no lockup is added. The sign-off configuration
+``signoff/mallee_dsf_fault_mask.toml`` holds the same limits, a frozen table
+against the release's final DEF and the ECO's own targets (no start cell
+moved, at most 100 cells added).

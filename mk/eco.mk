@@ -22,7 +22,7 @@ ECO_START     := $(PNR_DIR)/final.odb
 ECO_START_DEF := $(PNR_DIR)/final.def
 
 # Make in the copy keeps the ECO's database as it is
-ECO_MAKE      := $(MAKE) -C $(ECO_TREE) -o build/pnr/final.odb -o build/pnr/final.def
+ECO_MAKE      := $(MAKE) -C $(ECO_TREE) -o build/pnr/final.odb -o build/pnr/final.def ECO_COPY=1
 
 #------------------------------------------------------------------------------
 # Patched copy and its synthesis
@@ -82,4 +82,20 @@ eco-function: eco-tree
 	cd $(ECO_TREE) && $(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants \
 	    --out $(CURDIR)/build/signoff_function_$(ECO_NAME)
 
-.PHONY: eco-tree eco-synth eco-layout eco-gds eco-signoff eco-checks eco-function
+#------------------------------------------------------------------------------
+# Hand-off views of the chip after the ECO
+#------------------------------------------------------------------------------
+
+ECO_HANDOFF := build/handoff_$(ECO_NAME)
+
+eco-handoff: eco-gds
+	$(ECO_MAKE) handoff SIGNOFF_OUT=$(ECO_SIGNOFF) HANDOFF_CONFIG=$(ECO_CONFIG) RUN_NAME="$(RUN_NAME)"
+	rm -rf $(ECO_HANDOFF)
+	cp -r $(ECO_TREE)/build/handoff $(ECO_HANDOFF)
+
+# The copy's own hand-off is the ECO's, so it takes no ECO of its own
+ifndef ECO_COPY
+handoff: eco-handoff
+endif
+
+.PHONY: eco-tree eco-synth eco-layout eco-gds eco-signoff eco-checks eco-function eco-handoff
