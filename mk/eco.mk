@@ -44,11 +44,11 @@ eco-synth: eco-tree
 # Layout
 #------------------------------------------------------------------------------
 
-ECO_INPUTS := $(ECO_START_DEF) $(ECO_NETLIST) $(ECO_SCRIPT) $(PNR_SDC_FILES) $(PNR_SCAN_SDC) \
+ECO_LAYOUT_INPUTS := $(ECO_START_DEF) $(ECO_NETLIST) $(ECO_SCRIPT) $(PNR_SDC_FILES) $(PNR_SCAN_SDC) \
               $(PNR_SETTINGS) $(PNR_DIR)/scan_chains.txt
 
 $(ECO_PNR)/eco.sha256: pnr-stamp-always $(ECO_START) eco-synth
-	$(call pnr_stamp,$(ECO_INPUTS))
+	$(call pnr_stamp,$(ECO_LAYOUT_INPUTS))
 
 $(ECO_PNR)/final.odb: $(ECO_PNR)/eco.sha256
 	@rm -f $@
