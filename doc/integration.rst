@@ -411,3 +411,45 @@ DRC of the GDS handed off, with seal ring, fill and slits, was clean in
 |run|. The command does not count the 833 markers of the Pad.fR rules that
 lie inside the kit's pad cells, where a bond pad meets its I/O cell. The
 views are those of the layout of |run|, the best routed database.
+
+9. Release 1.1
+==============
+
+Release 1.1 is release 1.0 with the fault mask register MASK at ring address
+4 (mallee-DSF interface, section 5.2), made as an ECO on the routed layout.
+Pads, pins, outline, floorplan and every start cell's place are those of
+release 1.0, so sections 2 to 7 hold for both releases, except that scan
+chain 15 is two registers longer in release 1.1 (the two MASK enables, ahead
+of u_core.u_ring.address[3]). At the pins only the
+ring changes: a read of address 4 returns MASK instead of passing unchanged,
+and fault shows only the sticky bits that MASK enables. A controller that
+never writes MASK sees the fault of release 1.0.
+
+``make handoff`` also writes the views of the chip after the ECO into
+``build/handoff_fault_mask/``, the same set as in section 1, from the ECO's
+database in ``build/eco/fault_mask/tree/build/pnr`` and its sign-off run in
+``build/signoff/mallee_dsf_fault_mask``. The ECO adds 25 cells and removes
+one, and its figures below come from run 011, a ``make signoff`` that ran
+both releases' whole sign-off from one clean checkout.
+
+.. table:: Release 1.1 against release 1.0
+
+   ================================ ===================== =====================
+   Figure                           Release 1.0, run 011  Release 1.1, run 011
+   ================================ ===================== =====================
+   setup slack, slow corner         +1.357 ns             +1.357 ns
+   hold slack, fast corner          +0.140 ns             +0.140 ns
+   port skew                        0.166 ns              0.166 ns
+   placed cells                     37,833                37,857
+   cell area                        836,614 um2           837,004 um2
+   power at the workload            102.47 mW             102.48 mW
+   static drop                      3.43 mV (0.29 %)      3.43 mV (0.29 %)
+   read path, worst leg             +1.357 ns, bank 5     +1.357 ns, bank 5
+   DRC and LVS                      clean                 clean
+   ================================ ===================== =====================
+
+The chip after the ECO is not signed off either, for the same reason as in
+section 8: its whole run gave SIGNOFF OPEN with the top_layer item of the
+routing check open as a fault of the command, and the floorplan check's
+routing-layer item passed on the ECO's routed DEF in its place.
+

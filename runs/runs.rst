@@ -27,4 +27,5 @@ fill.
    008   whole sign-off, recorded     6305097      +1.357  0     +0.140   0        0     836,614   008_signoff.rst
    009   make signoff, release 1.0    fe96d36      +1.357  0     +0.140   0        0     836,614   009_release_signoff.rst
    010   release bars, release 1.0    fe96d36      +1.357  0     +0.140   0        0     836,614   010_release_bars.rst
+   011   make signoff, 1.0 and 1.1    c81f797      +1.357  0     +0.140   0        0     837,004   011_fault_mask_eco.rst
    ===== ============================ ============ ======= ===== ======== ======== ===== ========= ================================

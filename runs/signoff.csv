@@ -14,3 +14,18 @@ mallee_dsf,setup_slack_ns,1.35665
 mallee_dsf,synth_cells,25861
 mallee_dsf,timed_endpoints,59895
 mallee_dsf,wire_length_um,3.32595e+06
+mallee_dsf_fault_mask,bench_subset_cycles,11520
+mallee_dsf_fault_mask,bench_underruns,0
+mallee_dsf_fault_mask,cell_area_um2,837004
+mallee_dsf_fault_mask,core_area_um2,5.25817e+06
+mallee_dsf_fault_mask,die_area_um2,9.324e+06
+mallee_dsf_fault_mask,excepted_endpoints,577
+mallee_dsf_fault_mask,exceptions,22
+mallee_dsf_fault_mask,hold_slack_ns,0.140293
+mallee_dsf_fault_mask,max_delays_ns,10
+mallee_dsf_fault_mask,period_ns,10
+mallee_dsf_fault_mask,power_mw,102.477
+mallee_dsf_fault_mask,setup_slack_ns,1.35665
+mallee_dsf_fault_mask,synth_cells,25903
+mallee_dsf_fault_mask,timed_endpoints,59913
+mallee_dsf_fault_mask,wire_length_um,3.32741e+06
