@@ -123,3 +123,7 @@ so the script now repairs only where a margin is missed. A first clean
 ``make signoff`` at commit b166b14 stopped before the release's
 hold ECO, because the ECO's make fragment had reused the name of that
 stage's input list; commit c81f797 renamed it.
+
+The test command (``.ci/run``, which calls ``make ci`` and now includes the
+ECO's function checks on the patched copy) passed from a clean clone of
+commit b937525 with an empty HOME in 8 min 49 s.
