@@ -30,6 +30,10 @@ module mallee_dsf_tb;
   localparam int      REPORT_LIMIT   = 12;
   localparam realtime EDGE_MARGIN_NS = 0.01;    // edges closer than this count as one
   localparam realtime STROBE_SKEW_NS = 2.5;     // a reset this far into the strobe cycle
+  localparam realtime RING_PERIOD_NS = 40.3;    // ring host 0.75% slow of 25 MHz
+  localparam realtime RING_OTHER_NS  = 39.7;    // or 0.75% fast
+  localparam realtime RING_WALK_NS   = 0.2;     // least phase walk a ring_clk cycle
+  localparam realtime SCAN_PERIOD_NS = 40.0;    // shift and capture at 25 MHz
 
   localparam int      ADDR_CTRL      = 0;
   localparam int      ADDR_STATUS    = 1;
@@ -2165,6 +2169,14 @@ module mallee_dsf_tb;
   // Start
   // ===========================================================================
 
+  // Distance of one period from the nearest whole number of another
+  function automatic realtime phase_walk(realtime period, realtime other);
+    realtime rest;
+
+    rest = period - $floor(period / other) * other;
+    return rest < other - rest ? rest : other - rest;
+  endfunction
+
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
@@ -2177,14 +2189,18 @@ module mallee_dsf_tb;
       random_state = 1;
     void'(random_next());
 
-    // in_clk 0.3% fast, or nearly 1% for the skid run; ring_clk 0.75% slow.
-    // In capture mode all three are core_clk at a quarter of its rate.
+    // in_clk 0.3% fast, or nearly 1% for the skid run. ring_clk keeps its
+    // own 25 MHz at any core period, 0.75% slow, or 0.75% fast where the slow
+    // period lies so close to a multiple of the core period that its phase
+    // would hardly walk. In capture mode all three are core_clk at 25 MHz.
     in_period   = (test_name == "skid" ? 0.9905 : 0.997) * core_period;
-    ring_period = 4.030 * core_period;
+    ring_period = RING_PERIOD_NS;
+    if (phase_walk(ring_period, core_period) < RING_WALK_NS)
+      ring_period = RING_OTHER_NS;
     watchdog_ns = 4.0e6;
     if (test_name == "capture") begin
       test_mode   = 1'b1;
-      core_period = 4.0 * core_period;
+      core_period = SCAN_PERIOD_NS;
       in_period   = core_period;
       ring_period = core_period;
     end

@@ -12,7 +12,9 @@ tools/tools.mk (the environment may supply them), expanded with TOP, DUT and
 SEED. The resets run also starts from random register values, in Verilator
 from three seeds and from all ones, and in the simulator from three seeds. A
 run passes when it exits with 0 and its last line is BENCH PASS. The Verilator
-runs must also stay within the sign-off time budget together.
+runs must also stay within the sign-off time budget together. The core
+period is 10 ns, as sign-off gives it from design.json, unless --period sets
+another; such runs keep their logs in a folder of their own.
 """
 
 import argparse
@@ -153,10 +155,10 @@ def build_verilator(sources, folder, top=TOP):
     return folder / "obj" / "bench"
 
 
-def run_verilator(program, plusargs, folder, seed, start=""):
+def run_verilator(program, plusargs, folder, seed, start="", period=PERIOD_NS):
     """One run from zero registers as sign-off runs it, or from the start that start names."""
     argv = [str(program)] + (start.split() if start else [f"+verilator+seed+{seed}"])
-    argv += plusargs.split() + [f"+period_ns={PERIOD_NS}"]
+    argv += plusargs.split() + [f"+period_ns={period:g}"]
     suffix = "." + start.replace("+verilator+", "").replace("+", "").replace(" ", "_") if start else ""
     log = folder / f"verilator.{run_name(plusargs)}{suffix}.log"
     began = time.time()
@@ -180,7 +182,7 @@ def make_variable(name, **values):
     return text if done.returncode == 0 and text else None
 
 
-def run_simulator(sources, plusargs, folder, seed, top=TOP):
+def run_simulator(sources, plusargs, folder, seed, top=TOP, period=PERIOD_NS):
     command = make_variable("SIM_BENCH", TOP=top, DUT=DUT, SEED=seed)
     if command is None:
         return "SIM_BENCH is not set in tools/tools.mk\n", 1, 0.0, None
@@ -192,7 +194,7 @@ def run_simulator(sources, plusargs, folder, seed, top=TOP):
             return "SIM_RANDOM_START is not set in tools/tools.mk\n", 1, 0.0, None
         argv += extra.split()
         suffix = f".random{seed}"
-    argv += [str(path) for path in sources] + plusargs.split() + [f"+period_ns={PERIOD_NS}"]
+    argv += [str(path) for path in sources] + plusargs.split() + [f"+period_ns={period:g}"]
     log = folder / f"sim.{top}.{run_name(plusargs)}{suffix}.log"
     began = time.time()
     done = subprocess.run(argv, cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
@@ -209,13 +211,15 @@ def main(argv=None):
     parser.add_argument("--runs", default="", help="regular expression on the run names")
     parser.add_argument("--seed", type=int, default=1, help="simulator seed")
     parser.add_argument("--jobs", type=int, default=6, help="runs side by side")
+    parser.add_argument("--period", type=float, default=PERIOD_NS, help="core_clk period in ns")
     arguments = parser.parse_args(argv)
+    period = arguments.period
 
     design = design_entry()
     rtl = rtl_files(design)
     bench = bench_files(design)
     runs = [entry for entry in bench_runs(design) if re.search(arguments.runs, run_name(entry))]
-    folder = BUILD
+    folder = BUILD if period == PERIOD_NS else BUILD.with_name(f"bench_{period:g}ns")
     folder.mkdir(parents=True, exist_ok=True)
     cells = folder / "cells.v"
     cells.write_text(cell_models(rtl))
@@ -232,15 +236,15 @@ def main(argv=None):
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
         if arguments.only in (None, "verilator"):
             program = build_verilator(sources, folder / "verilator")
-            jobs += [("verilator", entry, pool.submit(run_verilator, program, entry, folder, arguments.seed))
+            jobs += [("verilator", entry, pool.submit(run_verilator, program, entry, folder, arguments.seed, "", period))
                      for entry in runs]
-            jobs += [("random", f"{entry} {start}", pool.submit(run_verilator, program, entry, folder, 0, start))
+            jobs += [("random", f"{entry} {start}", pool.submit(run_verilator, program, entry, folder, 0, start, period))
                      for entry in runs if re.search(RANDOM_RUNS, entry) for start in RANDOM_STARTS]
         if arguments.only in (None, "sim"):
             for entry in runs:
                 seeds = RANDOM_SEEDS if re.search(RANDOM_RUNS, entry) else 1
                 jobs += [("sim", f"{entry} +random={arguments.seed + k}" if seeds > 1 else entry,
-                          pool.submit(run_simulator, sources, entry, folder, arguments.seed + k))
+                          pool.submit(run_simulator, sources, entry, folder, arguments.seed + k, TOP, period))
                          for k in range(seeds)]
 
         total = {"verilator": 0.0, "random": 0.0, "sim": 0.0}
