@@ -21,6 +21,7 @@ module mallee_dsf_tb;
   localparam realtime CLOCK_START_NS = 4.0;     // first rising edge of core_clk
   localparam realtime CLEAR_NS       = 0.1;     // tracks seen cleared after a reset starts
   localparam int      RESET_CYCLES   = 8;       // minimum rst_n length in ring_clk cycles
+  localparam int      EXIT_EDGES     = 4;       // in_stall falls at this in_clk edge out of reset
   localparam int      SKID_TRANSFERS = 8;
   localparam int      FIFO_WORDS     = 8;
   localparam int      LEAD_MIN       = 128;
@@ -513,6 +514,54 @@ module mallee_dsf_tb;
   always @(posedge in_clk) begin
     if (outputs_armed && !rst_n && $realtime > reset_fall_time)
       check(GROUP_IN_STALL, in_stall === 1'b1, "in_stall is not 1 during rst_n");
+  end
+
+  // Out of rst_n or a soft reset in_stall falls at the fourth in_clk edge.
+  // An edge at the very time of the release may count or not, so the fifth
+  // is then allowed too. Test modes bypass the synchronizers.
+  realtime exit_release_at = -1.0;
+  int      exit_edges      = 0;
+  bit      exit_near       = 1'b0;
+
+  function automatic void exit_count_begin();
+    exit_release_at = test_mode ? -1.0 : $realtime;
+    exit_edges      = 0;
+    exit_near       = 1'b0;
+  endfunction
+
+  function automatic void exit_count_end();
+    exit_release_at = -1.0;
+  endfunction
+
+  always @(posedge rst_n)
+    if (!srst_model)
+      exit_count_begin();
+
+  always @(negedge rst_n)
+    exit_count_end();
+
+  always @(posedge in_clk) begin
+    realtime edge_at;
+
+    edge_at = $realtime;
+    #(IN_DRIVE_NS);
+    if (outputs_armed && exit_release_at >= 0.0 && edge_at >= exit_release_at) begin
+      exit_edges++;
+      if (exit_edges == 1)
+        exit_near = (edge_at - exit_release_at < EDGE_MARGIN_NS);
+      if (in_stall === 1'b0) begin
+        check(GROUP_RESET_EXIT, exit_edges == EXIT_EDGES || (exit_near && exit_edges == EXIT_EDGES + 1),
+              $sformatf("in_stall fell at in_clk edge %0d after the reset ended at %0.3f ns, not at edge %0d",
+                        exit_edges, exit_release_at, EXIT_EDGES));
+        exit_count_end();
+      end
+      else if (exit_edges >= EXIT_EDGES + int'(exit_near)) begin
+        check(GROUP_RESET_EXIT, 1'b0,
+              $sformatf("in_stall still %b at in_clk edge %0d after the reset ended at %0.3f ns", in_stall,
+                        exit_edges, exit_release_at));
+        exit_count_end();
+      end
+    end
   end
 
   // ===========================================================================
@@ -1079,6 +1128,7 @@ module mallee_dsf_tb;
     run_expected   = 1'b0;
     abort_window   = 1'b1;
     grace_until    = $realtime + RESET_CYCLES * ring_period;
+    exit_count_end();
   endfunction
 
   // Words sent before the end of a soft reset are gone
@@ -1087,6 +1137,8 @@ module mallee_dsf_tb;
     srst_end_time   = $realtime;
     stream_clear();
     block_release   = 1'b1;
+    if (rst_n)
+      exit_count_begin();
   endfunction
 
   function automatic void check_reset_outputs(string what);
@@ -1463,7 +1515,10 @@ module mallee_dsf_tb;
   // ===========================================================================
 
   task automatic test_runlength();
+    longint first_transfer;
+
     power_up();
+    first_transfer = transfers_made;
 
     // START with no data: no underrun before the first strobe
     start_run(3);
@@ -1471,9 +1526,11 @@ module mallee_dsf_tb;
     expect_status(1'b0, 1'b1, 1'b0, GROUP_RUN_LENGTH, "waiting for set 0");
 
     // Exactly three sets; a START during the run is ignored (interface,
-    // 5.3), so the sets keep their numbers and the run still ends after three
+    // 5.3), so the sets keep their numbers and the run still ends after three.
+    // Half of the next run's set follows straight behind and must wait in the
+    // FIFO (interface, 3.4), since the run has no set left to fill.
     fork
-      send(SEND_SYNC, 3 * HALFWORDS_PER_SET);
+      send(SEND_SYNC, 3 * HALFWORDS_PER_SET + HALFWORDS_PER_SET / 2);
       begin
         wait_started(1, 300_000.0, "set 0");
         ring_write(ADDR_CTRL, 1);
@@ -1483,12 +1540,14 @@ module mallee_dsf_tb;
     repeat (2) @(posedge ring_clk);
     expect_register(ADDR_CTRL, 16'h0000, GROUP_RUN_LENGTH, "CTRL.RUN a few cycles after the last set");
     #(2000 * core_period);
-    final_status(GROUP_RUN_LENGTH, 3, 1'b0);
+    expect_register(ADDR_COUNT, 16'd3, GROUP_RUN_LENGTH, "COUNT at the end of the run");
+    expect_status(1'b0, 1'b0, 1'b0, GROUP_RUN_LENGTH, "STATUS at the end of the run, next data waiting");
+    check(GROUP_RUN_LENGTH, in_stall === 1'b1, "in_stall is low after the run with the next data waiting");
     check(GROUP_RUN_LENGTH, sets_started_total == 3, "a strobe after the end of the run");
 
-    // Data for the next run waits in the FIFO
+    // The rest of the next run's data, sent outside a run, waits as well
     ring_write(ADDR_SETS, 1);
-    send(SEND_SYNC, HALFWORDS_PER_SET);
+    send(SEND_SYNC, first_transfer + 4 * HALFWORDS_PER_SET - transfers_made);
     #(200 * in_period);
     expect_status(1'b0, 1'b0, 1'b0, GROUP_RUN_LENGTH, "data waiting before START");
     check(GROUP_RUN_LENGTH, in_stall === 1'b1, "in_stall is low with the FIFO full outside a run");
