@@ -27,7 +27,8 @@ What can be seen at the pads and in the registers is specified in mallee-DSF
 interface. The figures marked below as first estimates will be replaced by the
 synthesis, placement or sign-off run that measures them. The outline of the
 die and the height of the bank channels are fixed at RTL freeze, and join the
-specification's limits then.
+specification's limits then. Section 19 describes the 125 MHz grade, a new
+layout of release 1.1 with core_clk and in_clk at 8.0 ns.
 
 1. Data flow
 ============
@@ -748,3 +749,258 @@ on the same leaf, so no lockup is added. The sign-off configuration
 ``signoff/mallee_dsf_fault_mask.toml`` holds the same limits, a frozen table
 against the release's final DEF and the ECO's own targets (no start cell
 moved, at most 100 cells added).
+
+19. The 125 MHz grade
+=====================
+
+The 125 MHz grade is the same chip for a faster drive. core_clk and in_clk
+run at 8.0 ns, so each track sends 125 Mbit/s, while ring_clk and scan shift
+stay at 40 ns. The grade carries the function of release 1.1 and is a new
+layout of that RTL in the same die of 3,700 x 2,520 um, with the same pad
+ring, pad positions and package, so it fits the board and the 68-lead QFN of
+release 1.0. No layout of the grade exists yet. Every figure at 8.0 ns in
+this section is therefore an estimate, taken from the Liberty models or from
+a measured path of release 1.0 moved to the shorter period, until a run of
+the grade measures it.
+
+19.1 Clocks and function
+------------------------
+
+The clocks of the grade are listed below. Their uncertainties and the corners
+are those of section 16.1.
+
+.. table:: Clocks of the 125 MHz grade
+
+   ========== ================================ ===================
+   Clock      Period                           Release 1.0
+   ========== ================================ ===================
+   core_clk   8.0 ns, 40 ns in shift and       10 ns, 40 ns
+              capture
+   in_clk     8.0 ns, asynchronous             10 ns
+   ring_clk   40 ns, asynchronous              40 ns
+   trk_clk    8.0 ns, generated from core_clk  10 ns
+              at output port trk_clk, divide
+              by 1
+   ========== ================================ ===================
+
+The function is that of release 1.1, which is release 1.0's RTL with the
+fault mask change of section 18. The register map is therefore that of
+mallee-DSF interface, section 5.2, with MASK at ring address 4. Function and
+throughput are counted in core cycles and do not change. A sub data set takes
+11,520 core cycles, which is 92.16 us at 8.0 ns, with all 16 tracks busy and
+no underrun in the sustained workload. in_clk scales with the core, so the
+input bus still carries 2 bytes a cycle against the 1.61 that a sub data set
+needs, and the FIFO, the skid allowance and the lead-in keep their depths in
+cycles. The testbench runs the grade at a core period of 8.0 ns. Its ring
+clock must then keep its own period of 40 ns and not follow the core period
+(R21 of mallee-DSF design review).
+
+19.2 Build and outline
+----------------------
+
+The grade is signed off as the level mallee_dsf_125, with the limits of
+``signoff/mallee_dsf_125.limits.toml``. Its frozen table keeps the pins, the
+pin order and the outline of release 1.0's final DEF, so the die and core of
+section 14.1.1 and the pad positions are checked against the release and not
+only planned. The grade is built from the patched copy that release 1.1
+already makes. Its settings, its constraints and any RTL choice of its own
+sit behind a grade variable whose default is release 1.0's, so releases 1.0
+and 1.1 still rebuild to their final DEFs.
+
+Utilization in the fixed outline is measured, not targeted. Release 1.0
+reached 56.1% (run 011), and the grade adds the cells of its own timing
+repair to that.
+
+The grade has no spare cells. Every register is a scan register in one of
+the 16 chains, and every cell serves the function. Spare scan flip-flops
+outside the chains would fail the chain item of the floorplan check and the
+scan shift check, and spare gates would add cells with no function. A late change on
+the grade is made as a functional ECO, as release 1.1 was.
+
+19.3 Port budgets
+-----------------
+
+The port budgets keep their values in ns. The sender's clock-to-out on the
+input bus and the receiver's setup and hold on the track bus belong to the
+chips on either side of mallee-DSF and do not scale with its clock. The
+budgets of the grade are listed below, all measured at the pins.
+
+.. table:: Port budgets of the 125 MHz grade
+
+   ========================= ================ ============ ==================================================
+   Ports                     Modes            Reference    Budget
+   ========================= ================ ============ ==================================================
+   in_data[*], in_valid      func             in_clk       input delay 1.0 ns min, 5.0 ns max, which leaves
+                                                           3.0 ns of the 8.0 ns period before the edge
+   in_stall                  func             none         maximum delay of 8.0 ns, one in_clk period, from
+                                                           its register
+   trk_data[*], trk_strobe   func             trk_clk pin  output delay 0.0 ns min, 4.0 ns max
+   ring_in                   func             ring_clk     input delay 2.0 ns min, 16.0 ns max
+   ring_out, fault           func             ring_clk     output delay 28.0 ns max, -2.0 ns min
+   all inputs                shift, capture   core_clk     input delay 1.0 ns min, 10.0 ns max
+   all outputs               shift, capture   core_clk     output delay 0.0 ns min, 10.0 ns max
+   ========================= ================ ============ ==================================================
+
+The windows that these budgets give at the pins are listed for both grades in
+mallee-DSF interface, section 8.
+
+19.4 SRAM read path
+-------------------
+
+The access leg, from A_CLK to the read-data register at edge 3, does not fit
+in 8.0 ns. The slow Liberty of the macro (slow_1p08V_125C) gives 7.27 to 7.58
+ns from A_CLK to A_DOUT over its whole cell_rise table, which spans A_CLK
+slews of 8 to 595 ps and loads of 0.8 to 64 fF and is the larger of rise and
+fall. The 5% late derate makes this 7.64 to 7.96 ns. The read-data register,
+sg13g2_sdfrbp_1, needs 0.32 to 0.35 ns of setup at the smallest slews of its
+table, and the clock carries 0.3 ns of uncertainty. With A_CLK and the
+register's clock at the same time and no wire between them, 8.0 ns leaves
+-0.26 to -0.61 ns. Release 1.0's worst access path (bank 5, +1.357 ns in run
+011) has a buffer on A_DOUT and 0.44 ns of setup, and would read -0.64 ns at
+8.0 ns. The grade is planned for about -0.6 ns.
+
+The read-data registers of each bank are therefore clocked about 0.8 ns after
+the macro's A_CLK, by a delay cell on their own clock leaf placed after the
+clock tree is built, so that the tree does not balance the delay away. The
+early derate counts 0.76 ns of it, which brings the access leg to about +0.1
+ns. The skew is paid for by the return leg and by hold, as estimated below.
+
+.. table:: Read path at 8.0 ns with 0.8 ns of skew, estimates
+
+   ============================== ======================= ==========================================
+   Check                          Release 1.0 at 10 ns    At 8.0 ns
+                                  (run 011)
+   ============================== ======================= ==========================================
+   access, slow                   +1.357 ns, bank 5       about +0.1 ns
+   return to the crossbar, slow   +5.694 to +6.177 ns,    about +2.85 to +3.34 ns, 2.0 ns of period
+                                  worst bank 5            and 0.84 ns of late launch less
+   read-data register hold, fast  +2.463 ns               about +2.1 ns
+   ============================== ======================= ==========================================
+
+A delay of 0.8 ns at the slow corner is about 0.35 ns at the fast corner,
+since sg13g2_dlygate4sd3_1 takes 0.43 to 0.44 of its slow delay there (the
+track output paths of run 011). The fast Liberty of the macro
+(fast_1p32V_m55C) gives 2.64 to 2.80 ns from A_CLK to A_DOUT over its whole
+tables, 2.51 ns with the early derate, so the read data still arrive long
+after the capture clock delayed by 0.37 ns with its late derate. The request
+leg, whose slack falls from +7.641 ns to about +5.6 ns, needs no change. The
+return leg of each bank is watched in the read-path table.
+
+19.5 Track bus
+--------------
+
+At 8.0 ns the track data must reach their pins within 3.7 ns of trk_clk
+reaching its own pin (8.0 ns less 4.0 ns of output delay and 0.3 ns of
+uncertainty), and at least 0.05 ns after it for hold, a window of 3.65 ns.
+In release 1.0 the latest track data reach their pin 3.62 ns after trk_clk at
+the slow corner (trk_data[3], late data against an early clock, run 011), so
+the setup slack of +2.144 ns becomes about +0.14 ns. Hold at the fast corner,
++0.397 ns in run 011, does not depend on the period. The lag of the data
+behind trk_clk therefore runs from about 0.45 ns at the fast corner to 3.62
+ns at the slow corner, a spread of about 3.2 ns in a window of 3.65 ns.
+
+The track output registers and the cell that forwards trk_clk to its pad are
+therefore placed on one level of the clock tree, so that their clock
+arrivals track each other over the corners, and the delay added for hold
+between each output register and its pad is kept to what the fast corner
+needs. In release 1.0 each track path carries four delay cells, 2.59 ns at
+the slow corner and 1.12 ns at the fast corner (run 011), and not all of
+that delay is needed for hold at the fast corner.
+
+19.6 Input bus
+--------------
+
+The sender's 1.0 and 5.0 ns leave the input data stable at the pins from 3.0
+ns before each rising edge of in_clk to 1.0 ns after it. Release 1.0's worst
+in_clk setup path, from in_data[8], held +3.196 ns in run 011, which is about
++1.2 ns at 8.0 ns. The worst input hold at the fast corner, +0.737 ns from
+in_data[1], does not change with the period.
+
+19.7 Reset recovery
+-------------------
+
+In release 1.0 the core reset leaves u_rst_core through a chain of buffers
+built by timing repair. Its worst recovery path, to the parity ring of track
+encoder 1, passes 27 repair buffers and held +2.98 ns in the sign-off timing
+of run 011 (+3.18 ns in the router's own extraction), which is about +1.0 to
++1.2 ns at 8.0 ns. The grade gives each reset net a planned buffer tree from
+its synchronizer, built by script before timing repair, so that repair does
+not build the chain. The bound on rst_n of one core period becomes 8.0 ns,
+against +6.39 ns of slack at 10 ns (run 011).
+
+19.8 Crossings
+--------------
+
+Each bound of one core period in section 11.4 becomes 8.0 ns, and in_stall's
+maximum delay of one in_clk period becomes 8.0 ns with it. The tightest paths
+under these bounds in release 1.0 are the scan inputs in_data[i] into the
+first register of each chain, which functional timing counts through the
+in_clk bounds together with the 5.0 ns input delay. They held +2.34 ns in
+run 011, about +0.34 ns at 8.0 ns. in_stall held +3.243 ns, about +1.24 ns
+at 8.0 ns. The sent and underrun reports come at most once in 92.16 us, so
+a ring clock would have to fall below about 11 kHz to miss one, and the
+lowest ring clock of 100 kHz still holds.
+
+19.9 Scan
+---------
+
+Shift and capture stay at 40 ns, and their timing is that of release 1.0
+except around the read-data skew. A scan hop from an undelayed register into
+a read-data register clocked 0.8 ns later loses 0.84 ns of hold at the slow
+corner and about 0.37 ns at the fast corner. In release 1.0 the hops into
+the read-data registers held +0.46 ns at slow and +0.16 ns at fast in shift,
+and the worst shift hold of any path +0.38 and +0.14 ns (run 011), so such a
+hop would miss by about 0.4 to 0.5 ns at slow and 0.2 to 0.25 ns at fast.
+
+Each bank's read-data registers are therefore stitched as one segment of
+their chain, entered through a lockup latch, and the stitcher treats each
+delayed leaf as a clock branch of its own. Stitching runs before the delay
+cells are placed, so the delayed leaves are given to the stitcher and not
+found from the tree.
+
+19.10 Power
+-----------
+
+Power scales with the clock. The workload power of run 011, 102.48 mW for
+release 1.1 with 48.58 mW of it in the pads, gives about 128 mW at 125 MHz.
+The static drop of 3.43 mV (0.29%) becomes about 4.3 mV, 0.36% of VDD,
+against the limit of 3%. Both figures rest on the typical-only power model
+of the SRAM and are estimates. The grid, its slits and the check of grid
+current density are run again unchanged.
+
+19.11 Paths against release 1.0
+-------------------------------
+
+The paths of the grade are listed below with release 1.0's measured slack at
+10 ns, the estimate at 8.0 ns and the plan for each.
+
+.. table:: Paths of the 125 MHz grade, estimates at 8.0 ns
+
+   ================================ ===================== ===================== ========================================
+   Path                             Release 1.0 at 10 ns  Estimate at 8.0 ns    Plan
+                                    (run 011)
+   ================================ ===================== ===================== ========================================
+   SRAM access                      +1.357 ns, bank 5     about -0.6 ns, +0.1   read-data registers clocked about 0.8
+                                                          ns with the skew      ns after A_CLK (section 19.4)
+   read return to the crossbar      +5.694 ns, bank 5     about +3.7 ns, +2.85  watched in the read-path table
+                                                          ns with the skew
+   bank request to the macro pins   +7.641 ns, bank 5     about +5.6 ns         none
+   track bus against trk_clk        +2.144 ns,            about +0.14 ns        output registers and trk_clk on one
+                                    trk_data[3]                                 tree level, hold delay kept to what
+                                                                                the fast corner needs (section 19.5)
+   track bus hold, fast             +0.397 ns             about +0.40 ns        kept at 0 ns or more while the delay
+                                                                                is trimmed
+   input bus setup                  +3.196 ns             about +1.2 ns         none
+   input bus hold, fast             +0.737 ns             about +0.74 ns        none
+   core reset recovery              +2.98 ns through 27   about +1.0 ns         a buffer tree for each reset net,
+                                    repair buffers                              built by script before timing repair
+   bounds of one core period        +2.34 ns, scan        about +0.34 ns        bounds set to 8.0 ns
+                                    inputs
+   in_stall, one in_clk period      +3.243 ns             about +1.24 ns        none
+   worst other core path            +2.682 ns, outer      about +0.7 ns         read at the first placement, an RTL
+                                    encoder to bank                             stage only behind the grade variable
+                                    request                                     and only where placement and sizing
+                                                                                cannot close
+   scan hop into read-data register +0.46 ns slow, +0.16  about -0.4 ns slow,   one segment for each bank, entered
+                                    ns fast               -0.2 ns fast          through a lockup latch (section 19.9)
+   ================================ ===================== ===================== ========================================
