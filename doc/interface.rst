@@ -41,6 +41,10 @@ clock that times each one.
    scan_en          in    static     1 shifts the scan chains
    ================ ===== ========== =============================================
 
+The clock frequencies in the table are those of releases 1.0 and 1.1. The
+125 MHz grade runs core_clk, in_clk and trk_clk at 125 MHz, with the same pads
+(section 8).
+
 The supply pads are two IOVDD and two IOVSS pads on each of the west and east
 sides, and three VDD and three VSS pads on each of the north and south sides.
 Every output pad drives a 10 pF board load. The order of the pads along each
@@ -106,7 +110,8 @@ halfwords with exactly these rules.
 
 A transfer is a rising edge of in_clk at which in_valid is 1. in_data and
 in_valid are sampled on that edge and must be stable from 5.0 ns after the
-previous rising edge to 1.0 ns after this one, measured at the pins. Four
+previous rising edge to 1.0 ns after this one, measured at the pins. The
+window keeps these values in ns at both speed grades (section 8). Four
 transfers make one word, first halfword in bits 63:48. The word is written
 into an eight-word asynchronous FIFO, from which the core takes the words of
 a run in order.
@@ -149,9 +154,10 @@ the next run.
 trk_clk is the core clock forwarded through an output pad of the same kind as
 the track pads. trk_data and trk_strobe change after a rising edge of trk_clk
 and are valid at the pins from 4.0 ns before the next rising edge until that
-edge. The receiver samples them on the rising edge of trk_clk. The one
-exception is the start of a reset, rst_n or soft reset, which clears both at
-once; the set in progress is lost then in any case.
+edge, at both speed grades (section 8). The receiver samples them on the
+rising edge of trk_clk. The one exception is the start of a reset, rst_n or
+soft reset, which clears both at once; the set in progress is lost then in
+any case.
 
 4.2 Sub data sets
 -----------------
@@ -223,7 +229,8 @@ register (addresses 0 to 4) the data field is replaced by the register's value
 as it was when bit 7 was sampled. A frame to any other address passes
 unchanged, and a write to it has no effect. A write takes effect one ring_clk
 cycle after bit 23 is sampled. In release 1.0 only addresses 0 to 3 are
-implemented, and a frame to address 4 passes unchanged.
+implemented, and a frame to address 4 passes unchanged. Release 1.1 and the
+125 MHz grade implement all five.
 
 5.2 Registers
 -------------
@@ -345,7 +352,45 @@ Where two requests can meet on one resource, the outcome is fixed as follows.
    event during rst_n                        lost with the rest of the state
    ========================================= ===================================
 
-8. Test modes
+8. Speed grades
+===============
+
+mallee-DSF is made in two speed grades. The 100 MHz grade is releases 1.0 and
+1.1. The 125 MHz grade is a new layout of release 1.1 in the same die, pad
+ring and package, with the pad map of section 1. Its register map is release
+1.1's, with MASK at address 4, and every register has the reset value and the
+behaviour that sections 5 and 6 give. Everything counted in cycles is the
+same at both grades. The port windows keep their values in ns, because they
+are set by the sender's clock-to-out and the receiver's setup and hold, which
+do not scale with the core clock. The figures of both grades are listed
+below.
+
+.. table:: Speed grades
+
+   ==================================== ========================= =========================
+   Item                                 100 MHz grade             125 MHz grade
+   ==================================== ========================= =========================
+   core_clk and trk_clk                 10.0 ns, 100 MHz          8.0 ns, 125 MHz
+   in_clk                               10.0 ns, 100 MHz          8.0 ns, 125 MHz
+   ring_clk                             100 kHz to 25 MHz         100 kHz to 25 MHz
+   core_clk in the test modes           up to 25 MHz              up to 25 MHz
+   in_data, in_valid stable at the pins 5.0 ns before to 1.0 ns   3.0 ns before to 1.0 ns
+                                        after each in_clk edge    after each in_clk edge
+   trk_data, trk_strobe valid at pins   from 4.0 ns before each   from 4.0 ns before each
+                                        trk_clk edge until it     trk_clk edge until it
+   ring_in may change                   2.0 to 16.0 ns after a    2.0 to 16.0 ns after a
+                                        ring_clk edge             ring_clk edge
+   ring_out and fault change            2.0 to 12.0 ns after a    2.0 to 12.0 ns after a
+                                        ring_clk edge             ring_clk edge
+   in_stall at its pin, at most         10.0 ns after its in_clk  8.0 ns after its in_clk
+                                        edge, one period          edge, one period
+   sub data set period                  11,520 core cycles,       11,520 core cycles,
+                                        115.2 us                  92.16 us
+   minimum rst_n                        8 ring_clk cycles (320    8 ring_clk cycles (320
+                                        ns), 32 core cycles       ns), 40 core cycles
+   ==================================== ========================= =========================
+
+9. Test modes
 =============
 
 With test_mode at 1 every register is clocked by core_clk at up to 25 MHz and
