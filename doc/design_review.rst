@@ -11,7 +11,8 @@ part in it and were given only the requirements and the plan. They worked
 concrete cases through it, recomputed its budgets, and reported only the
 faults that they could show with a failing case. A second reading of the same
 kind added R12 and R13, and the project's own runs found R14 to R17 once
-the RTL was written. The findings are listed below with the fix and the
+the RTL was written. A later reading of the plan's section on the 125 MHz
+grade added R18 to R21. The findings are listed below with the fix and the
 test or run that covers each. Section numbers refer to mallee-DSF
 specification and mallee-DSF interface.
 
@@ -117,11 +118,45 @@ specification and mallee-DSF interface.
         between their clock edges, against the            and in_stall rises at the next in_clk
         interface as first written.                       edge of a soft reset (interface 3.2,
                                                           4.1).
+
+   R18  Spare scan flip-flops kept outside the   medium   No spare cells in the 125 MHz grade.   floorplan check and scan
+        chains for late changes make the                  A late change is a functional ECO, as  shift simulation on the
+        floorplan check's chain item and the              release 1.1 was (specification 19.2).  grade's placed and routed
+        scan shift check count more scan                                                         layouts
+        flip-flops than the chains hold, and
+        break the rule that every register is a
+        scan register. Spare gates would add
+        cells that do nothing for the function.
+
+   R19  A grade built from release 1.0's RTL has medium   The grade carries release 1.1's        the grade's bench from the
+        no MASK. A controller written for                 function, is built from the patched    patched copy at 8.0 ns, its
+        release 1.1 writes MASK = 0x0001 to keep          copy and is signed off with release    ring run reading and
+        underruns off fault, the frame passes             1.1's bench (specification 19.1,       writing MASK, on the RTL
+        through unchanged, and the next underrun          interface 8).                          and the grade's netlists
+        sets fault, which release 1.1 would hold
+        at 0.
+
+   R20  The read-data skew of the grade eats     low      Each bank's read-data registers are    shift and capture hold at
+        into hold. A scan hop from an undelayed           stitched as one segment of their       slow and fast on the
+        register into a read-data register                chain, entered through a lockup        grade's routed layout; scan
+        clocked 0.8 ns later misses shift hold            latch, and each delayed leaf is a      shift simulation of all 16
+        by about 0.4 to 0.5 ns at slow and 0.2            clock branch for the stitcher          chains
+        to 0.25 ns at fast. The stitcher runs             (specification 19.9).
+        before the delay cells are in, finds no
+        clock branch there and adds no lockup.
+
+   R21  The bench sets its ring clock to 4.03    medium   The bench takes the ring clock from a  ``signoff run --only
+        core periods. At a core period of 8.0 ns          period of its own, 40 ns whatever the  design,bench`` with the
+        the ring clock runs at 32.2 ns, 19%               core period, and the bench and the     grade's design file at 8.0
+        short of 40 ns, and sign-off's design             patch are then frozen for the grade    ns, and release 1.0's at 10
+        check finds no run in which ring_clk              (specification 19.1).                  ns with unchanged figures
+        lies within 1% of its period.
    ==== ======================================== ======== ====================================== ============================
 
-Each finding's covering test or run was run on the layout of the hold ECO,
-with the results below. Sign-off checks are those of the whole sign-off
-run 008; the unit test and the floorplan check were run on their own.
+For R1 to R17 the covering test or run was run on the layout of the hold
+ECO, with the results below. Sign-off checks are those of the whole sign-off
+run 008; the unit test and the floorplan check were run on their own. R18 to
+R21 belong to the 125 MHz grade, which has no layout yet.
 
 .. table:: Results of the covering tests and runs
 
@@ -153,4 +188,12 @@ run 008; the unit test and the floorplan check were run on their own.
    R16  bench run resets from random starts, unit test   pass (run 008, bench;
         in four states                                   unit test 6 of 6)
    R17  bench runs softreset and ring                    pass (run 008, bench)
+   R18  floorplan check and scan shift simulation on     open: the grade has no
+        the grade's layouts                              layout yet
+   R19  the grade's bench from the patched copy, ring    open: the grade has no
+        run with MASK, on the RTL and the netlists       layout yet
+   R20  shift and capture hold at slow and fast, scan    open: the grade has no
+        shift simulation, on the grade's routed layout   layout yet
+   R21  design and bench checks with the grade's design  see run 012
+        file at 8.0 ns and release 1.0's at 10 ns
    ==== ================================================ ========================
