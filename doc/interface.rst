@@ -310,9 +310,12 @@ eight ring_clk cycles.
 No port accepts a transfer while the logic behind it is in reset. After rst_n
 rises, the ring slave recognizes a start bit from the third rising edge of
 ring_clk on, and ignores ring_in before it. After rst_n rises or SRST is
-cleared, the input port accepts transfers from the first rising edge of in_clk
-after in_stall is seen at 0. A START is accepted in any frame after the reset
-has ended.
+cleared, in_stall falls at the fourth rising edge of in_clk, counted from the
+first edge after the release. A release that comes so close before an edge
+that the synchronizer cannot resolve it moves the fall to the fifth edge. The
+input port accepts transfers from the first rising edge of in_clk after
+in_stall is seen at 0. A START is accepted in any frame after the reset has
+ended.
 
 7. Requests that meet
 =====================
