@@ -19,7 +19,7 @@ include mk/eco.mk
 # Model and bench
 # -----------------------------------------------------------------------------
 
-.PHONY: model-test vectors bench
+.PHONY: model-test vectors bench bench-125 unit-tests
 model-test:
 	$(PYTHON) -m pytest -q model
 
@@ -28,6 +28,13 @@ vectors:
 
 bench:
 	$(PYTHON) tb/run_bench.py
+
+bench-125:
+	$(PYTHON) tb/run_bench.py --period 8
+
+unit-tests:
+	$(PYTHON) tests/run_unit_trk_enc.py
+	$(PYTHON) tests/run_units.py
 
 # -----------------------------------------------------------------------------
 # Sign-off runs
@@ -66,8 +73,8 @@ signoff-release:
 # -----------------------------------------------------------------------------
 
 .PHONY: ci
-ci: model-test test-floorplan-check test-checks signoff-function eco-function place check-floorplan equiv-place \
-    signoff-early
+ci: model-test unit-tests test-floorplan-check test-checks signoff-function eco-function grade-function place \
+    check-floorplan equiv-place signoff-early
 
 # -----------------------------------------------------------------------------
 # Help
@@ -76,6 +83,8 @@ ci: model-test test-floorplan-check test-checks signoff-function eco-function pl
 .PHONY: help
 help:
 	@echo "make ci            model test, bench and mutants, flow to placement, proofs and checks"
+	@echo "make bench         every bench run in both simulators at 10 ns; bench-125 at 8 ns"
+	@echo "make unit-tests    unit tests of the track encoder, the crossbar and the readout sequence"
 	@echo "make synth         synthesis to build/synth"
 	@echo "make place         floorplan, grid, scan and placement to build/pnr"
 	@echo "make signoff       every result from a clean checkout, sign-off and own checks"
