@@ -82,6 +82,12 @@ eco-function: eco-tree
 	cd $(ECO_TREE) && $(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants \
 	    --out $(CURDIR)/build/signoff_function_$(ECO_NAME)
 
+# The 125 MHz grade's design file and bench at 8.0 ns, from the same copy
+GRADE_CONFIG := signoff/mallee_dsf_125.toml
+
+grade-function: eco-tree
+	cd $(ECO_TREE) && $(SIGNOFF) run $(GRADE_CONFIG) --only design,bench --out $(CURDIR)/build/signoff_function_125
+
 #------------------------------------------------------------------------------
 # Hand-off views of the chip after the ECO
 #------------------------------------------------------------------------------
@@ -98,4 +104,4 @@ ifndef ECO_COPY
 handoff: eco-handoff
 endif
 
-.PHONY: eco-tree eco-synth eco-layout eco-gds eco-signoff eco-checks eco-function eco-handoff
+.PHONY: eco-tree eco-synth eco-layout eco-gds eco-signoff eco-checks eco-function grade-function eco-handoff
