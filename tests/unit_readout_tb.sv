@@ -197,12 +197,16 @@ module unit_readout_tb;
   // Cases
   // ===========================================================================
 
-  task automatic start_run(int sets);
-    run_sets = 16'(sets);
+  task automatic pulse_start();
     @(negedge clk);
     start_pulse = 1'b1;
     @(negedge clk);
     start_pulse = 1'b0;
+  endtask
+
+  task automatic start_run(int sets);
+    run_sets = 16'(sets);
+    pulse_start();
   endtask
 
   task automatic wait_idle(int limit);
@@ -240,8 +244,14 @@ module unit_readout_tb;
 
     case (case_name)
       "steady": begin
-        // Three sets back to back, and the run ends after the third
+        // Three sets back to back, and the run ends after the third. A START
+        // pulse in mid-run is ignored (mallee-DSF interface, section 5.3),
+        // although the ring slave already refuses START during a run.
         start_run(3);
+        while (sets_started < 2)
+          @(posedge clk);
+        repeat (seed * 1000) @(posedge clk);
+        pulse_start();
         wait_idle(6 * SET_CYCLES);
         final_check(3);
         check(underruns == 0, $sformatf("%0d underruns in a steady run", underruns));
