@@ -19,7 +19,7 @@ include mk/eco.mk
 # Model and bench
 # -----------------------------------------------------------------------------
 
-.PHONY: model-test vectors bench bench-125 unit-tests
+.PHONY: model-test vectors bench bench-125 unit-tests proofs
 model-test:
 	$(PYTHON) -m pytest -q model
 
@@ -35,6 +35,12 @@ bench-125:
 unit-tests:
 	$(PYTHON) tests/run_unit_trk_enc.py
 	$(PYTHON) tests/run_units.py
+
+# Surviving mutants that change no output, each proved, and each proof seen
+# to fail with its register stuck instead
+proofs:
+	$(PYTHON) tests/run_proofs.py
+	$(PYTHON) tests/run_proofs.py --bad
 
 # -----------------------------------------------------------------------------
 # Sign-off runs
@@ -73,7 +79,7 @@ signoff-release:
 # -----------------------------------------------------------------------------
 
 .PHONY: ci
-ci: model-test unit-tests test-floorplan-check test-checks signoff-function eco-function grade-function place \
+ci: model-test unit-tests proofs test-floorplan-check test-checks signoff-function eco-function grade-function place \
     check-floorplan equiv-place signoff-early
 
 # -----------------------------------------------------------------------------
@@ -85,6 +91,7 @@ help:
 	@echo "make ci            model test, bench and mutants, flow to placement, proofs and checks"
 	@echo "make bench         every bench run in both simulators at 10 ns; bench-125 at 8 ns"
 	@echo "make unit-tests    unit tests of the track encoder, the crossbar and the readout sequence"
+	@echo "make proofs        proofs that mutants 105 and 106 change no output"
 	@echo "make synth         synthesis to build/synth"
 	@echo "make place         floorplan, grid, scan and placement to build/pnr"
 	@echo "make signoff       every result from a clean checkout, sign-off and own checks"
