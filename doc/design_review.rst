@@ -190,10 +190,12 @@ R21 belong to the 125 MHz grade, which has no layout yet.
    R17  bench runs softreset and ring                    pass (run 008, bench)
    R18  floorplan check and scan shift simulation on     open: the grade has no
         the grade's layouts                              layout yet
-   R19  the grade's bench from the patched copy, ring    open: the grade has no
-        run with MASK, on the RTL and the netlists       layout yet
+   R19  the grade's bench from the patched copy, ring    RTL: pass at 8.0 ns (run
+        run with MASK, on the RTL and the netlists       012); netlists open, the
+                                                         grade has no layout yet
    R20  shift and capture hold at slow and fast, scan    open: the grade has no
         shift simulation, on the grade's routed layout   layout yet
-   R21  design and bench checks with the grade's design  see run 012
-        file at 8.0 ns and release 1.0's at 10 ns
+   R21  design and bench checks with the grade's design  pass, ring_clk at 40.3 ns;
+        file at 8.0 ns and release 1.0's at 10 ns        figures at 10 ns unchanged
+                                                         (run 012)
    ==== ================================================ ========================

@@ -28,4 +28,5 @@ fill.
    009   make signoff, release 1.0    fe96d36      +1.357  0     +0.140   0        0     836,614   009_release_signoff.rst
    010   release bars, release 1.0    fe96d36      +1.357  0     +0.140   0        0     836,614   010_release_bars.rst
    011   make signoff, 1.0 and 1.1    c81f797      +1.357  0     +0.140   0        0     837,004   011_fault_mask_eco.rst
+   012   bench at 8 and 10 ns, draws  ab85702      --      --    --       --       --    --        012_bench_125.rst
    ===== ============================ ============ ======= ===== ======== ======== ===== ========= ================================
