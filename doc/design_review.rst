@@ -146,11 +146,12 @@ specification and mallee-DSF interface.
         clock branch there and adds no lockup.
 
    R21  The bench sets its ring clock to 4.03    medium   The bench takes the ring clock from a  ``signoff run --only
-        core periods. At a core period of 8.0 ns          period of its own, 40 ns whatever the  design,bench`` with the
-        the ring clock runs at 32.2 ns, 19%               core period, and the bench and the     grade's design file at 8.0
-        short of 40 ns, and sign-off's design             patch are then frozen for the grade    ns, and release 1.0's at 10
-        check finds no run in which ring_clk              (specification 19.1).                  ns with unchanged figures
-        lies within 1% of its period.
+        core periods. At a core period of 8.0 ns          period of its own, 40.3 ns (or 39.7    design,bench`` with the
+        the ring clock runs at 32.2 ns, 19%               ns where 40.3 ns is nearly a whole     grade's design file at 8.0
+        short of 40 ns, and sign-off's design             number of core periods) whatever the   ns, and release 1.0's at 10
+        check finds no run in which ring_clk              core period, and the bench and the     ns with unchanged figures
+        lies within 1% of its period.                     patch are then held for the grade
+                                                          (specification 19.1).
    ==== ======================================== ======== ====================================== ============================
 
 For R1 to R17 the covering test or run was run on the layout of the hold
