@@ -4,7 +4,19 @@
 
 PYTHON  ?= python3
 SIGNOFF ?= signoff
+
+# The grade variable: empty for releases 1.0 and 1.1, 125 for the 125 MHz
+# grade, which is built only in its own patched copy (make grade-TARGET)
+GRADE   ?=
+ifneq ($(GRADE),)
+ifndef GRADE_COPY
+$(error the grade builds in its own copy: run make grade-TARGET, for example make grade-place)
+endif
+export GRADE
+CONFIG  := signoff/mallee_dsf_$(GRADE).toml
+else
 CONFIG  := signoff/mallee_dsf.toml
+endif
 
 include mk/synth.mk
 include mk/pnr.mk
@@ -12,6 +24,7 @@ include mk/checks.mk
 include mk/gds.mk
 include mk/handoff.mk
 include mk/eco.mk
+include mk/grade.mk
 
 .DEFAULT_GOAL := help
 
@@ -58,17 +71,55 @@ signoff-early: place
 signoff-full: gds
 	$(SIGNOFF) run $(CONFIG) --out build/signoff/mallee_dsf
 
-# Every result from a clean checkout: release 1.0 and the fault mask ECO,
-# each to GDS, each with its whole sign-off run, recorded in runs/signoff.csv,
-# and the project's own checks on each final layout. Every step runs even
-# when one before it fails, and make fails if any did.
-signoff: gds
+# Every result from a clean checkout, three levels side by side: release 1.0,
+# the fault mask ECO (release 1.1) on release 1.0's routed database, and the
+# 125 MHz grade (release 2.0), each to GDS, each with its whole sign-off run
+# recorded and the project's own checks on its final layout. The layouts run
+# at their pinned 8 threads each. Each level records into a copy of
+# runs/signoff.csv as it stood at the start, and its own rows are merged back
+# at the end. Every step runs even when one before it fails, and make fails
+# if any did.
+SIGNOFF_JOBS  ?= 3
+RECORD_START  := build/signoff/record_start.csv
+
+signoff:
+	@mkdir -p build/signoff
+	cp runs/signoff.csv $(RECORD_START)
+	@start=$$(date +%s); status=0; \
+	$(MAKE) -k -j$(SIGNOFF_JOBS) --output-sync=target signoff-level-1.0 signoff-level-1.1 signoff-level-2.0 \
+	    || status=1; \
+	$(PYTHON) runs/merge_record.py --into runs/signoff.csv --start $(RECORD_START) \
+	    --level mallee_dsf=build/signoff/record_mallee_dsf.csv \
+	    --level $(ECO_LEVEL)=$(ECO_TREE)/runs/signoff.csv \
+	    --level $(GRADE_LEVEL)=$(GRADE_TREE)/runs/signoff.csv || status=1; \
+	echo "make signoff: $$(( $$(date +%s) - start )) s, status $$status"; \
+	exit $$status
+
+# Release 1.0, from the checkout. Its run records into runs/signoff.csv, which
+# is then kept aside and given back its start for the merge.
+signoff-level-1.0: gds
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) --out build/signoff/mallee_dsf $(SIGNOFF_RECORD) || status=1; \
+	cp runs/signoff.csv build/signoff/record_mallee_dsf.csv; \
 	$(MAKE) -k checks || status=1; \
-	$(MAKE) eco-signoff || status=1; \
-	$(MAKE) -k eco-checks || status=1; \
 	exit $$status
+
+signoff-level-1.1: eco-gds
+	cp $(RECORD_START) $(ECO_TREE)/runs/signoff.csv
+	status=0; \
+	cd $(ECO_TREE) && $(SIGNOFF) run $(ECO_CONFIG) --out $(ECO_SIGNOFF) $(SIGNOFF_RECORD) || status=1; \
+	cd $(CURDIR) && $(MAKE) -k eco-checks || status=1; \
+	exit $$status
+
+# The grade's frozen table reads release 1.0's final DEF
+signoff-level-2.0: grade-gds $(PNR_DIR)/final.odb
+	cp $(RECORD_START) $(GRADE_TREE)/runs/signoff.csv
+	status=0; \
+	cd $(GRADE_TREE) && $(SIGNOFF) run $(GRADE_CONFIG) --out $(GRADE_SIGNOFF) $(SIGNOFF_RECORD) || status=1; \
+	cd $(CURDIR) && $(MAKE) -k grade-checks || status=1; \
+	exit $$status
+
+.PHONY: signoff-level-1.0 signoff-level-1.1 signoff-level-2.0
 
 # The release bars, on the layout that make signoff built
 signoff-release:
@@ -78,9 +129,21 @@ signoff-release:
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-.PHONY: ci
-ci: model-test unit-tests proofs test-floorplan-check test-checks signoff-function eco-function grade-function place \
-    check-floorplan equiv-place signoff-early
+# The targets are independent but for their own prerequisites, so they run
+# side by side; the layouts keep their pinned thread counts
+CI_JOBS ?= 4
+CI_TARGETS := model-test unit-tests proofs test-floorplan-check test-checks signoff-function eco-function \
+              grade-function place check-floorplan equiv-place signoff-early \
+              grade-check-floorplan grade-equiv-place grade-early
+
+.PHONY: ci ci-targets
+ci:
+	@start=$$(date +%s); status=0; \
+	$(MAKE) -j$(CI_JOBS) --output-sync=target ci-targets || status=1; \
+	echo "make ci: $$(( $$(date +%s) - start )) s, status $$status"; \
+	exit $$status
+
+ci-targets: $(CI_TARGETS)
 
 # -----------------------------------------------------------------------------
 # Help

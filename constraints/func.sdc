@@ -6,8 +6,17 @@
 # Clocks
 #------------------------------------------------------------------------------
 
-create_clock -name core_clk -period 10.0 [get_ports core_clk]
-create_clock -name in_clk   -period 10.0 [get_ports in_clk]
+# The grade variable selects the core period: 10 ns for releases 1.0 and 1.1,
+# 8.0 ns for the 125 MHz grade. in_clk runs at the core period in both, and
+# every bound of one core or in_clk period below follows it.
+if {[info exists ::env(GRADE)] && $::env(GRADE) eq "125"} {
+    set core_period 8.0
+} else {
+    set core_period 10.0
+}
+
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name in_clk   -period $core_period [get_ports in_clk]
 create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
 
 source constraints/common.sdc
@@ -32,7 +41,7 @@ set_input_delay -clock in_clk -max 5.0 $input_bus
 
 # in_stall is synchronized by the sender, so it is only held to one in_clk
 # period
-set_max_delay  10.0 -to [get_ports in_stall]
+set_max_delay  $core_period -to [get_ports in_stall]
 set_false_path -hold -to [get_ports in_stall]
 
 #------------------------------------------------------------------------------
@@ -60,7 +69,7 @@ set_output_delay -clock ring_clk -max 28.0 $ring_outputs
 
 # rst_n is asynchronous to every clock and is released through a synchronizer
 # in each domain, so only its delay is bounded.
-set_max_delay  10.0 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay  $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 #------------------------------------------------------------------------------
@@ -74,27 +83,27 @@ set_clock_groups -asynchronous -allow_paths \
 
 # FIFO write pointer in Gray code, and FIFO words, which are read only after
 # the pointer has passed its synchronizer. One core period bounds their skew.
-set_max_delay  10.0 -ignore_clock_latency -from [get_clocks in_clk] -to [get_clocks core_clk]
+set_max_delay  $core_period -ignore_clock_latency -from [get_clocks in_clk] -to [get_clocks core_clk]
 set_false_path -hold                      -from [get_clocks in_clk] -to [get_clocks core_clk]
 
 # FIFO read pointer in Gray code into a synchronizer
-set_max_delay  10.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks in_clk]
+set_max_delay  $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks in_clk]
 set_false_path -hold                      -from [get_clocks core_clk] -to [get_clocks in_clk]
 
 # Run and FIFO level flags and event toggles, each into a synchronizer
-set_max_delay  10.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_max_delay  $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold                      -from [get_clocks core_clk] -to [get_clocks ring_clk]
 
 # Start toggle into a synchronizer, SETS, which stands still while the toggle
 # crosses, and the soft reset into the core's reset synchronizer
-set_max_delay  10.0 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay  $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold                      -from [get_clocks ring_clk] -to [get_clocks core_clk]
 
 # Overflow request toggle into a synchronizer
-set_max_delay  10.0 -ignore_clock_latency -from [get_clocks in_clk] -to [get_clocks ring_clk]
+set_max_delay  $core_period -ignore_clock_latency -from [get_clocks in_clk] -to [get_clocks ring_clk]
 set_false_path -hold                      -from [get_clocks in_clk] -to [get_clocks ring_clk]
 
 # Overflow acknowledge into a synchronizer, and the soft reset into the in_clk
 # reset synchronizer
-set_max_delay  10.0 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks in_clk]
+set_max_delay  $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks in_clk]
 set_false_path -hold                      -from [get_clocks ring_clk] -to [get_clocks in_clk]

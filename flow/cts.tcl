@@ -45,6 +45,13 @@ foreach corner $timing_corners {
 }
 estimate_parasitics -placement
 
+# The 125 MHz grade: the track outputs and trk_clk on one branch, and each
+# bank's read-data registers on a delayed branch of their own
+if {$grade ne ""} {
+    source [file join $flow_dir track_clock.tcl]
+    source [file join $flow_dir read_delay.tcl]
+}
+
 #------------------------------------------------------------------------------
 # Output hold delay
 #------------------------------------------------------------------------------
@@ -66,12 +73,23 @@ proc output_path_delay {port} {
     error "no pad input on the path to [get_full_name $port]"
 }
 
+# In the 125 MHz grade a track output takes delay only while its hold at the
+# fast corner is short of track_hold_margin, since each cell also costs setup
+# against trk_clk
+proc output_needs_delay {port} {
+    if {$::grade ne "" && [lsearch -exact $::track_clock_ports [get_full_name $port]] >= 0} {
+        set path [lindex [find_timing_paths -scenes func_fast -path_delay min -to $port] 0]
+        return [expr {[get_property $path slack] < $::track_hold_margin}]
+    }
+    return [expr {[output_path_delay $port] < $::output_delay_min}]
+}
+
 set delay_cells {}
 foreach port [get_ports $output_ports] {
     set name [get_full_name $port]
     set pad  [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == output"]]
     set c2p  [get_pins -of_objects $pad -filter "lib_pin_name == c2p"]
-    for {set count 0} {[output_path_delay $port] < $output_delay_min} {incr count} {
+    for {set count 0} {[output_needs_delay $port]} {incr count} {
         if {$count == 4} {
             error "no room for the output delay of $name"
         }
@@ -80,7 +98,20 @@ foreach port [get_ports $output_ports] {
         lappend delay_cells $cell
         estimate_parasitics -placement
     }
-    puts [format "Cts: output delay %-14s %d cells, %.3f ns at fast" $name $count [output_path_delay $port]]
+    # Grade: the last cell on a track takes the smallest delay that still holds
+    if {$grade ne "" && $count > 0 && [lsearch -exact $track_clock_ports $name] >= 0} {
+        set last [[ord::get_db_block] findInst [get_full_name [lindex $delay_cells end]]]
+        foreach master [concat $track_trim_cells $output_delay_cell] {
+            $last swapMaster [[ord::get_db] findMaster $master]
+            estimate_parasitics -placement
+            if {![output_needs_delay $port]} {
+                break
+            }
+        }
+    }
+    set hold [get_property [lindex [find_timing_paths -scenes func_fast -path_delay min -to $port] 0] slack]
+    puts [format "Cts: output delay %-14s %d cells, %.3f ns at fast, hold %.3f ns at fast, last %s" $name $count \
+        [output_path_delay $port] $hold [expr {$count > 0 ? [get_property [lindex $delay_cells end] ref_name] : "-"}]]
 }
 detailed_placement
 set_dont_touch $delay_cells
@@ -205,3 +236,9 @@ close $summary
 report_clock_skew        > $report_dir/cts_skew.rpt
 report_clock_latency    >> $report_dir/cts_skew.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/cts_drv.rpt
+
+# The 125 MHz grade's track lag and reset trees
+if {$grade ne ""} {
+    source [file join $flow_dir grade_reports.tcl]
+    grade_report cts
+}

@@ -107,3 +107,9 @@ puts $summary [format "%-22s %10d" "router violations" $drc_count]
 close $summary
 
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/final_drv.rpt
+
+# The 125 MHz grade's track lag and reset trees
+if {$grade ne ""} {
+    source [file join $flow_dir grade_reports.tcl]
+    grade_report final
+}

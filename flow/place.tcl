@@ -35,7 +35,15 @@ source [file join $flow_dir stitch.tcl]
 # Timing-driven placement
 #------------------------------------------------------------------------------
 
-global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
+# The 125 MHz grade keeps none of the pass's own buffering: its repairs come
+# while cells still move, and the trees that they left spanned the die once
+# the cells had moved on. Repair below buffers from the final places.
+set timing_pass_options {}
+if {$grade ne ""} {
+    set timing_pass_options $grade_timing_pass_options
+}
+global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed \
+    {*}$timing_pass_options
 
 # The regions have put each unit in its column. They go now, because the
 # legalizer would push every repair and tree buffer, which joins no group,
@@ -52,6 +60,11 @@ foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "FIRM" && [string match CORE* [[$inst getMaster] getType]]} {
         $inst setPlacementStatus PLACED
     }
+}
+
+# The 125 MHz grade plans a buffer tree on each reset net before repair
+if {$grade ne ""} {
+    source [file join $flow_dir reset_tree.tcl]
 }
 estimate_parasitics -placement
 

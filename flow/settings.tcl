@@ -17,6 +17,10 @@ set flow_dir      [file dirname [file normalize [info script]]]
 set root_dir      [file dirname $flow_dir]
 set top           mallee_dsf
 
+# The grade variable: empty for releases 1.0 and 1.1, 125 for the 125 MHz
+# grade, whose own settings follow at the end of this file
+set grade         [setting_from_env GRADE          ""]
+
 set build_dir     [setting_from_env PNR_DIR        $root_dir/build/pnr]
 set report_dir    $build_dir/reports
 set netlist       [setting_from_env DESIGN_NETLIST $root_dir/build/synth/mallee_dsf.synth.v]
@@ -210,3 +214,47 @@ set route_time_limit    3600
 #------------------------------------------------------------------------------
 
 set fill_cells          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+#------------------------------------------------------------------------------
+# The 125 MHz grade (GRADE=125)
+#------------------------------------------------------------------------------
+
+# Each release stage reads these but acts on them only in the grade.
+
+# Timing pass of placement: no repair of its own is kept
+set grade_timing_pass_options {-keep_resize_below_overflow 0}
+
+# Each bank's read-data registers on a delayed branch of their own
+# (specification 19.4); the pattern's first match is the bank. The delay is
+# the shortest step that brings the access leg to read_delay_target at the
+# placed estimate, unless the return leg would fall below read_return_floor.
+set read_delay_pattern {^u_core\.u_xbar\.g_bank\\?\[(\d+)\\?\]\.read_data_q}
+set read_delay_banks   8
+set read_delay_buffer  sg13g2_buf_8
+set read_delay_leaf    sg13g2_buf_8
+set read_delay_fanout  8
+set read_delay_steps   {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+                        {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1}
+                        {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1}}
+set read_delay_target  0.15
+set read_return_floor  0.50
+
+# Reset trees from each synchronizer's bypass mux, built before repair, with
+# the buffer of each level from the loads up
+set reset_tree_pattern {\.u_rst_\w+\.u_mux$}
+set reset_tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set reset_tree_fanout  8
+
+# Track output registers and the trk_clk forwarding pad on one branch of the
+# tree, trk_strobe's register last. Each track takes hold delay only while
+# hold at the fast corner is short of track_hold_margin, and its last cell
+# is trimmed to the smallest that still holds.
+set track_clock_ports  {}
+for {set bit 0} {$bit < 16} {incr bit} {
+    lappend track_clock_ports "trk_data\[$bit\]"
+}
+lappend track_clock_ports trk_strobe
+set track_clock_fanout 6
+set track_clock_buffer sg13g2_buf_8
+set track_hold_margin  0.20
+set track_trim_cells   {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}

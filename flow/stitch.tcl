@@ -96,6 +96,24 @@ proc clock_branch {net} {
     return $branch
 }
 
+# In the 125 MHz grade each bank's read-data registers get a delayed clock
+# leaf after the tree is built (cts.tcl). Stitching comes first, so those
+# leaves are given here: each bank's registers are a clock branch of their own.
+proc delayed_bank {inst} {
+    if {$::grade ne "" && [regexp $::read_delay_pattern [$inst getName] -> bank]} {
+        return $bank
+    }
+    return ""
+}
+
+proc flop_branch {inst} {
+    set bank [delayed_bank $inst]
+    if {$bank ne ""} {
+        return "delayed:bank_$bank/0"
+    }
+    return [clock_branch [[$inst findITerm CLK] getNet]]
+}
+
 #------------------------------------------------------------------------------
 # Chain ends
 #------------------------------------------------------------------------------
@@ -129,23 +147,71 @@ foreach inst [$block getInsts] {
 }
 set pool [lsort -integer -index 2 $pool]
 
+# Grade: a delayed bank's registers are one segment of one chain. They are
+# sorted as one at their mean height, and no band edge falls inside them.
+set band_key {}
+if {$grade ne ""} {
+    set bank_sum [dict create]
+    set bank_count [dict create]
+    foreach item $pool {
+        set bank [delayed_bank [lindex $item 0]]
+        if {$bank ne ""} {
+            dict incr bank_sum $bank [lindex $item 2]
+            dict incr bank_count $bank
+        }
+    }
+    set keyed {}
+    foreach item $pool {
+        set bank [delayed_bank [lindex $item 0]]
+        if {$bank ne ""} {
+            set key [expr {[dict get $bank_sum $bank] / [dict get $bank_count $bank]}]
+            lappend keyed [list {*}$item $key $bank]
+        } else {
+            lappend keyed [list {*}$item [lindex $item 2] ""]
+        }
+    }
+    set pool {}
+    foreach item [lsort -integer -index 3 [lsort -index 4 $keyed]] {
+        lappend pool [lrange $item 0 2]
+        lappend band_key [lindex $item 4]
+    }
+}
+
 set chain_by_rank {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     lappend chain_by_rank [list $chain [dict get $pad_y "in_data\[$chain\]"]]
 }
 set chain_by_rank [lsort -integer -index 1 $chain_by_rank]
 
+# A band edge that would fall inside a delayed bank moves to the bank's end
+proc band_edge {index} {
+    set total [llength $::pool]
+    if {$::band_key eq ""} {
+        return $index
+    }
+    while {$index > 0 && $index < $total && [lindex $::band_key $index] ne ""
+           && [lindex $::band_key $index] eq [lindex $::band_key [expr {$index - 1}]]} {
+        incr index
+    }
+    return $index
+}
+
+# Manhattan distance between two pool items {inst x y}
+proc hop {from to} {
+    return [expr {abs([lindex $from 1] - [lindex $to 1]) + abs([lindex $from 2] - [lindex $to 2])}]
+}
+
 set total [llength $pool]
 for {set rank 0} {$rank < $chain_count} {incr rank} {
     set chain [lindex $chain_by_rank $rank 0]
-    set first [expr {$rank * $total / $chain_count}]
-    set last  [expr {($rank + 1) * $total / $chain_count - 1}]
+    set first [band_edge [expr {$rank * $total / $chain_count}]]
+    set last  [expr {[band_edge [expr {($rank + 1) * $total / $chain_count}]] - 1}]
 
     # West to east by branch, so that each branch change costs one lockup
     set groups [dict create]
     foreach item [lrange $pool $first $last] {
         set inst [lindex $item 0]
-        dict lappend groups [clock_branch [[$inst findITerm CLK] getNet]] $item
+        dict lappend groups [flop_branch $inst] $item
     }
     set order {}
     dict for {branch items} $groups {
@@ -155,14 +221,46 @@ for {set rank 0} {$rank < $chain_count} {incr rank} {
         }
         lappend order [list $branch [expr {$sum / double([llength $items])}]]
     }
+    set order [lsort -real -index 1 $order]
+
     set members {}
-    foreach entry [lsort -real -index 1 $order] {
-        foreach item [lsort -integer -index 1 [dict get $groups [lindex $entry 0]]] {
-            lappend members [lindex $item 0]
+    set segments {}
+    foreach entry $order {
+        set items [lsort -integer -index 1 [dict get $groups [lindex $entry 0]]]
+        if {[string match delayed:* [lindex $entry 0]]} {
+            lappend segments $items
+            continue
+        }
+        foreach item $items {
+            lappend members $item
         }
     }
-    lappend members [dict get $chain_end $chain]
-    dict set chain_members $chain $members
+    set end_flop [dict get $chain_end $chain]
+    lassign [$end_flop getLocation] end_x end_y
+    lappend members [list $end_flop $end_x $end_y]
+
+    # Grade: each delayed bank goes in whole where it lengthens the chain
+    # least, in either direction, between two registers of the chain and so
+    # never at its start or its end. A long hop into or out of a bank runs
+    # through a lockup latch, which functional timing sees as a half cycle.
+    foreach segment $segments {
+        set reversed [lreverse $segment]
+        set best ""
+        for {set index 1} {$index < [llength $members]} {incr index} {
+            set before [lindex $members [expr {$index - 1}]]
+            set after  [lindex $members $index]
+            foreach candidate [list $segment $reversed] {
+                set cost [expr {[hop $before [lindex $candidate 0]] + [hop [lindex $candidate end] $after]
+                                - [hop $before $after]}]
+                if {$best eq "" || $cost < [lindex $best 0]} {
+                    set best [list $cost $index $candidate]
+                }
+            }
+        }
+        lassign $best cost index candidate
+        set members [linsert $members $index {*}$candidate]
+    }
+    dict set chain_members $chain [lmap item $members {lindex $item 0}]
 }
 
 #------------------------------------------------------------------------------
@@ -211,7 +309,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set position 0
     foreach flop $members {
         set flop_clock  [[$flop findITerm CLK] getNet]
-        set flop_branch [clock_branch $flop_clock]
+        set flop_branch [flop_branch $flop]
         if {$branch ne "" && $flop_branch ne $branch} {
             # The latch stays in the region of either flop beside it
             set latch [odb::dbInst_create $block $lockup_master "scan_lockup_${chain}_$latches"]

@@ -31,11 +31,16 @@ ECO_MAKE      := $(MAKE) -C $(ECO_TREE) -o build/pnr/final.odb -o build/pnr/fina
 # The copy is made again on every call, from the files that git tracks or
 # would track. The stamps below it look at content, so nothing is redone
 # unless the copy has changed.
+# Argument: the copy's folder. Its own build folder is kept.
+define patched_copy
+	@mkdir -p $(1)
+	@find $(1) -mindepth 1 -maxdepth 1 ! -name build -exec rm -rf {} +
+	@git ls-files -co --exclude-standard -z | tar --null -T - -cf - | tar -xf - -C $(1)
+	patch -s -p1 -d $(1) < $(ECO_PATCH)
+endef
+
 eco-tree:
-	@mkdir -p $(ECO_TREE)
-	@find $(ECO_TREE) -mindepth 1 -maxdepth 1 ! -name build -exec rm -rf {} +
-	@git ls-files -co --exclude-standard -z | tar --null -T - -cf - | tar -xf - -C $(ECO_TREE)
-	patch -s -p1 -d $(ECO_TREE) < $(ECO_PATCH)
+	$(call patched_copy,$(ECO_TREE))
 
 eco-synth: eco-tree
 	$(MAKE) -C $(ECO_TREE) synth
@@ -82,12 +87,6 @@ eco-function: eco-tree
 	cd $(ECO_TREE) && $(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants \
 	    --out $(CURDIR)/build/signoff_function_$(ECO_NAME)
 
-# The 125 MHz grade's design file and bench at 8.0 ns, from the same copy
-GRADE_CONFIG := signoff/mallee_dsf_125.toml
-
-grade-function: eco-tree
-	cd $(ECO_TREE) && $(SIGNOFF) run $(GRADE_CONFIG) --only design,bench --out $(CURDIR)/build/signoff_function_125
-
 #------------------------------------------------------------------------------
 # Hand-off views of the chip after the ECO
 #------------------------------------------------------------------------------
@@ -104,4 +103,4 @@ ifndef ECO_COPY
 handoff: eco-handoff
 endif
 
-.PHONY: eco-tree eco-synth eco-layout eco-gds eco-signoff eco-checks eco-function grade-function eco-handoff
+.PHONY: eco-tree eco-synth eco-layout eco-gds eco-signoff eco-checks eco-function eco-handoff

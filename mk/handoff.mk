@@ -128,6 +128,8 @@ $(HANDOFF_MODE_SDCS): $(HANDOFF_DIR)/$(HANDOFF_TOP)_%.sdc: $(HANDOFF_WORK)/sdc.s
 	  echo ""; \
 	  echo "# The views are of the routed layout, so clocks are propagated"; \
 	  echo "set clock_tree_built 1"; \
+	  $(if $(GRADE),echo ""; echo "# The $(GRADE) MHz grade: the constraints below take its periods"; \
+	  echo "set ::env(GRADE) $(GRADE)";) \
 	  for file in $(call handoff_mode_sdc,$*); do \
 	      echo ""; \
 	      awk '$(SDC_RESOLVE)' $$file || exit 1; \

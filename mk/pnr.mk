@@ -26,11 +26,14 @@ PYTHON        ?= python3
 FLOORPLAN_INPUTS := $(PNR_NETLIST) $(PNR_SDC_FILES) $(PNR_SETTINGS) flow/floorplan.tcl
 PDN_INPUTS       := $(PNR_DIR)/floorplan.odb $(PNR_SETTINGS) flow/pdn.tcl
 SCAN_INPUTS      := $(PNR_DIR)/pdn.odb $(PNR_SETTINGS) flow/scan.tcl
-PLACE_INPUTS     := $(PNR_DIR)/scan.odb $(PNR_SDC_FILES) $(PNR_SETTINGS) flow/place.tcl flow/stitch.tcl
-CTS_INPUTS       := $(PNR_DIR)/place.odb $(PNR_SDC_FILES) $(PNR_SCAN_SDC) $(PNR_SETTINGS) flow/cts.tcl
+PLACE_INPUTS     := $(PNR_DIR)/scan.odb $(PNR_SDC_FILES) $(PNR_SETTINGS) flow/place.tcl flow/stitch.tcl \
+                    flow/reset_tree.tcl
+CTS_INPUTS       := $(PNR_DIR)/place.odb $(PNR_SDC_FILES) $(PNR_SCAN_SDC) $(PNR_SETTINGS) flow/cts.tcl \
+                    flow/track_clock.tcl flow/read_delay.tcl flow/grade_reports.tcl
 ROUTE_INPUTS     := $(PNR_DIR)/cts.odb $(PNR_SDC_FILES) $(PNR_SCAN_SDC) $(PNR_SETTINGS) flow/route.tcl
 ECO_INPUTS       := $(PNR_DIR)/route.odb $(PNR_SDC_FILES) $(PNR_SCAN_SDC) $(PNR_SETTINGS) flow/eco.tcl
-FINISH_INPUTS    := $(PNR_DIR)/eco.odb $(PNR_SDC_FILES) $(PNR_SCAN_SDC) $(PNR_SETTINGS) flow/finish.tcl
+FINISH_INPUTS    := $(PNR_DIR)/eco.odb $(PNR_SDC_FILES) $(PNR_SCAN_SDC) $(PNR_SETTINGS) flow/finish.tcl \
+                    flow/grade_reports.tcl
 
 #------------------------------------------------------------------------------
 # Content stamps

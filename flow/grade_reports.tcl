@@ -1,0 +1,81 @@
+#==============================================================================
+# grade_reports.tcl  Reports of the 125 MHz grade's clock and reset structure
+#==============================================================================
+
+# Sourced by cts.tcl and finish.tcl in the grade, with scenes func_slow and
+# func_fast defined. Argument: the report file's stage name.
+
+# Track bus against trk_clk: the lag of each track's data behind trk_clk at
+# its pin, late data against an early clock at slow (the setup side) and
+# early data against a late clock at fast (the hold side), common clock path
+# credited. The window is 0.05 to 3.7 ns: the 4.0 ns output delay and the
+# clock uncertainties inside the 8.0 ns period.
+proc track_lag_report {handle} {
+    set period [get_property [get_clocks core_clk] period]
+    puts $handle [format "%-14s %10s %10s %10s %10s" port "lag slow" "lag fast" "setup" "hold"]
+    set worst_setup ""
+    set worst_hold  ""
+    foreach port $::track_clock_ports {
+        set setup [get_property [lindex [find_timing_paths -scenes func_slow -path_delay max -to [get_ports $port]] 0] slack]
+        set hold  [get_property [lindex [find_timing_paths -scenes func_fast -path_delay min -to [get_ports $port]] 0] slack]
+        set lag_slow [expr {$period - 4.0 - 0.3 - $setup}]
+        set lag_fast [expr {0.05 + $hold}]
+        puts $handle [format "%-14s %10.3f %10.3f %10.3f %10.3f" $port $lag_slow $lag_fast $setup $hold]
+    }
+}
+
+# Reset nets from each synchronizer's mux: loads, buffers and the longest
+# chain of buffers and inverters from the mux to a load
+proc reset_tree_report {handle} {
+    set block [ord::get_db_block]
+    puts $handle [format "%-28s %7s %8s %14s" "reset net" loads buffers "longest chain"]
+    foreach inst [$block getInsts] {
+        if {![regexp $::reset_tree_pattern [$inst getName]]} {
+            continue
+        }
+        set root    [[$inst findITerm X] getNet]
+        set pending [list [list $root 0]]
+        set loads   0
+        set buffers 0
+        set longest 0
+        while {[llength $pending] > 0} {
+            lassign [lindex $pending 0] net depth
+            set pending [lrange $pending 1 end]
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set load [$iterm getInst]
+                if {[regexp {_(buf|inv|dlygate)} [[$load getMaster] getName]]} {
+                    incr buffers
+                    foreach output [$load getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            lappend pending [list [$output getNet] [expr {$depth + 1}]]
+                        }
+                    }
+                } else {
+                    incr loads
+                    set longest [expr {max($longest, $depth)}]
+                }
+            }
+        }
+        puts $handle [format "%-28s %7d %8d %14d" [$inst getName] $loads $buffers $longest]
+    }
+    foreach check {recovery removal} type {max min} scene {func_slow func_fast} {
+        set path [lindex [find_timing_paths -scenes $scene -path_delay $type -to [all_registers -async_pins]] 0]
+        if {$path ne ""} {
+            puts $handle [format "worst %-8s %-10s %8.3f ns  %s" $check $scene [get_property $path slack] \
+                [get_full_name [get_property $path endpoint]]]
+        }
+    }
+}
+
+proc grade_report {stage} {
+    set handle [open $::report_dir/${stage}_grade.rpt w]
+    puts $handle "# The 125 MHz grade's structure after $stage"
+    puts $handle ""
+    track_lag_report $handle
+    puts $handle ""
+    reset_tree_report $handle
+    close $handle
+}

@@ -1,0 +1,253 @@
+#==============================================================================
+# read_delay.tcl  A delayed clock leaf for each bank's read-data registers
+#==============================================================================
+
+# Sourced by cts.tcl in the 125 MHz grade, once the tree is built and the
+# clocks are propagated. The macro's access time at the slow corner does not
+# fit in 8.0 ns (specification 19.4), so each bank's read-data registers are
+# clocked later than the macro's A_CLK. The registers are found by query and
+# taken off the leaves that the tree gave them. Each bank gets a branch of
+# its own, fed from the net that feeds the leaf of the macro's A_CLK: delay
+# cells, then a buffer, then leaf buffers, each with a share of the
+# registers by position. The tree is built already, so it does not balance
+# the delay away, and the buffers after the delay keep the clock-pin slew
+# within bounds. Each bank's delay is chosen from its own measured legs: the
+# shortest step of read_delay_steps that brings the access leg to
+# read_delay_target, unless the return leg would then fall below
+# read_return_floor, in which case the step before it stands.
+
+proc bank_read_clock_pins {bank} {
+    return [get_pins u_core.u_xbar.g_bank\[$bank\].read_data_q*/CLK]
+}
+
+proc bank_macro {bank} {
+    return [get_cells u_core.u_bank_$bank.u_sram]
+}
+
+proc path_slack {args} {
+    set path [lindex [find_timing_paths {*}$args] 0]
+    if {$path eq ""} {
+        return ""
+    }
+    return [get_property $path slack]
+}
+
+# Access leg (macro clock to the read-data registers) and return leg (those
+# registers to the crossbar) at the slow corner, and hold at the fast corner
+# into the registers' data pins and from their outputs
+proc bank_legs {bank} {
+    set outputs [get_pins -of_objects [bank_macro $bank] -filter "direction == output"]
+    set readers [get_cells -of_objects [bank_read_clock_pins $bank]]
+    return [list \
+        [path_slack -scenes func_slow -path_delay max -through $outputs] \
+        [path_slack -scenes func_slow -path_delay max -from $readers] \
+        [path_slack -scenes func_fast -path_delay min -through $outputs] \
+        [path_slack -scenes func_fast -path_delay min -from $readers]]
+}
+
+# Clock arrival of the bank's registers: latest at slow, earliest at fast
+proc bank_clock_arrival {bank} {
+    set slow {}
+    set fast {}
+    foreach pin [bank_read_clock_pins $bank] {
+        lappend slow [get_property $pin arrival_max_rise]
+        lappend fast [get_property $pin arrival_min_rise]
+    }
+    return [list [::tcl::mathfunc::max {*}$slow] [::tcl::mathfunc::min {*}$fast]]
+}
+
+proc read_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc read_box_centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Tree buffers left without loads go, and so do their nets, up the tree
+proc read_remove_empty {nets} {
+    set removed 0
+    foreach net [lsort -unique $nets] {
+        while {$net ne "NULL"} {
+            set loads 0
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    incr loads
+                }
+            }
+            set driver [read_driver $net]
+            if {$loads > 0 || $driver eq "NULL"} {
+                break
+            }
+            set inst  [$driver getInst]
+            set input [[$inst findITerm A] getNet]
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+            incr removed
+            set net $input
+        }
+    }
+    return $removed
+}
+
+# The bank's branch: returns the delay cells' names, nearest the buffer first
+proc read_branch {bank} {
+    set db     [ord::get_db]
+    set block  [ord::get_db_block]
+    set macro  [$block findInst [get_full_name [bank_macro $bank]]]
+    set a_leaf [[read_driver [[$macro findITerm A_CLK] getNet]] getInst]
+    set source [[$a_leaf findITerm A] getNet]
+
+    set sinks {}
+    set old_nets {}
+    foreach pin [bank_read_clock_pins $bank] {
+        set iterm [$block findITerm [get_full_name $pin]]
+        lappend old_nets [$iterm getNet]
+        lappend sinks [list $iterm {*}[read_box_centre $iterm]]
+    }
+    set sinks [lsort -integer -index 1 $sinks]
+
+    # Buffer of the branch and its delay cell, at the registers' centre
+    set count [llength $sinks]
+    set x 0
+    set y 0
+    foreach sink $sinks {
+        incr x [lindex $sink 1]
+        incr y [lindex $sink 2]
+    }
+    set x [expr {$x / $count}]
+    set y [expr {$y / $count}]
+    set root     [odb::dbInst_create $block [$db findMaster $::read_delay_buffer] read_clock_$bank]
+    set root_net [odb::dbNet_create $block read_clock_${bank}_net]
+    set delay    [odb::dbInst_create $block [$db findMaster [lindex $::read_delay_steps 0 0]] read_delay_${bank}_0]
+    set delay_net [odb::dbNet_create $block read_delay_${bank}_0_net]
+    foreach net [list $root_net $delay_net] {
+        $net setSigType CLOCK
+    }
+    [$delay findITerm A] connect $source
+    [$delay findITerm X] connect $delay_net
+    [$root findITerm A] connect $delay_net
+    [$root findITerm X] connect $root_net
+    foreach inst [list $root $delay] {
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+    }
+
+    # Leaf buffers, each with an equal share of the registers along the macro
+    set leaves [expr {($count + $::read_delay_fanout - 1) / $::read_delay_fanout}]
+    set cells [list $root]
+    for {set index 0} {$index < $leaves} {incr index} {
+        set first  [expr {$index * $count / $leaves}]
+        set last   [expr {($index + 1) * $count / $leaves - 1}]
+        set buffer [odb::dbInst_create $block [$db findMaster $::read_delay_leaf] read_leaf_${bank}_$index]
+        set net    [odb::dbNet_create $block read_leaf_${bank}_${index}_net]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $root_net
+        [$buffer findITerm X] connect $net
+        set leaf_x 0
+        set leaf_y 0
+        foreach sink [lrange $sinks $first $last] {
+            lassign $sink iterm sink_x sink_y
+            $iterm disconnect
+            $iterm connect $net
+            incr leaf_x $sink_x
+            incr leaf_y $sink_y
+        }
+        set share [expr {$last - $first + 1}]
+        $buffer setLocation [expr {$leaf_x / $share}] [expr {$leaf_y / $share}]
+        $buffer setPlacementStatus PLACED
+        lappend cells $buffer
+    }
+    set removed [read_remove_empty $old_nets]
+    return [list [list [$delay getName]] [lmap cell $cells {$cell getName}] $leaves $removed [$source getName]]
+}
+
+# The step's cells are put in place, nearest the buffer first: the chain
+# grows by a cell ahead of its last, shrinks by removal of named cells, and
+# takes the step's masters in order
+proc read_delay_step {bank delays step} {
+    set db    [ord::get_db]
+    set block [ord::get_db_block]
+    while {[llength $delays] > [llength $step]} {
+        # The farthest cell goes: its loads move back to the net that fed it
+        set inst   [$block findInst [lindex $delays end]]
+        set input  [[$inst findITerm A] getNet]
+        set output [[$inst findITerm X] getNet]
+        foreach iterm [$output getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm disconnect
+                $iterm connect $input
+            }
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        set delays [lrange $delays 0 end-1]
+    }
+    while {[llength $delays] < [llength $step]} {
+        set load [get_pins [lindex $delays end]/A]
+        set name read_delay_${bank}_[llength $delays]
+        set cell [insert_buffer -buffer_cell [lindex $step [llength $delays]] -load_pins $load \
+            -buffer_name $name -net_name ${name}_net]
+        lappend delays [get_full_name $cell]
+    }
+    foreach name $delays master $step {
+        [$block findInst $name] swapMaster [$db findMaster $master]
+    }
+    estimate_parasitics -placement
+    return $delays
+}
+
+set read_delay_record {}
+set read_delay_cells  {}
+
+for {set bank 0} {$bank < $read_delay_banks} {incr bank} {
+    lassign [bank_legs $bank] access return access_hold return_hold
+    lassign [bank_clock_arrival $bank] before_slow before_fast
+
+    lassign [read_branch $bank] delays buffers leaves removed source
+    estimate_parasitics -placement
+    set chosen ""
+    foreach step $read_delay_steps {
+        set delays [read_delay_step $bank $delays $step]
+        lassign [bank_legs $bank] step_access step_return
+        if {$chosen ne "" && $step_return < $read_return_floor} {
+            set delays [read_delay_step $bank $delays $chosen]
+            break
+        }
+        set chosen $step
+        if {$step_access >= $read_delay_target} {
+            break
+        }
+    }
+    lassign [bank_legs $bank] after_access after_return after_access_hold after_return_hold
+    lassign [bank_clock_arrival $bank] after_slow after_fast
+    set record [list $bank $leaves [join [string map {sg13g2_ {}} $chosen] +] \
+        [expr {$after_slow - $before_slow}] [expr {$after_fast - $before_fast}] \
+        $access $after_access $return $after_return $after_access_hold $after_return_hold]
+    lappend read_delay_record $record
+    lappend read_delay_cells {*}$buffers {*}$delays
+    puts [format "Read delay: bank %d, %d leaves from %s, %d tree buffers left empty removed, %s, %.3f ns later at slow, %.3f at fast; access %.3f to %.3f, return %.3f to %.3f ns" \
+        $bank $leaves $source $removed [lindex $record 2] [lindex $record 3] [lindex $record 4] \
+        $access $after_access $return $after_return]
+}
+detailed_placement
+set_dont_touch [get_cells $read_delay_cells]
+estimate_parasitics -placement
+
+# Per bank, for the run records
+set handle [open $report_dir/cts_read_delay.rpt w]
+puts $handle "# Each bank's read-data registers: delay chosen, clock moved, legs before and after (ns)"
+puts $handle [format "%-5s %6s %-28s %9s %9s %9s %9s %9s %9s %9s %9s" bank leaves "delay cells" \
+    "slow" "fast" "access" "after" "return" "after" "hold in" "hold out"]
+foreach record $read_delay_record {
+    lassign $record bank leaves cell slow fast access after_access return after_return hold_in hold_out
+    puts $handle [format "%-5s %6d %-28s %9.3f %9.3f %9.3f %9.3f %9.3f %9.3f %9.3f %9.3f" $bank $leaves $cell \
+        $slow $fast $access $after_access $return $after_return $hold_in $hold_out]
+}
+close $handle

@@ -1,0 +1,152 @@
+#==============================================================================
+# track_clock.tcl  One tree level for the track outputs and trk_clk
+#==============================================================================
+
+# Sourced by cts.tcl in the 125 MHz grade, once the tree is built. The track
+# data must reach their pins within 3.7 ns of trk_clk at every corner
+# (specification 19.5), so the track output registers and the cell that
+# forwards trk_clk, the trk_clk pad's c2p pin, are taken off the leaves that
+# the tree gave them and hung on a branch of their own: one buffer fed where
+# the tree fed the branch that held trk_strobe, and below it leaf buffers of
+# equal cells, each with a share of the sinks by height. Every sink then sits
+# at the same depth behind the same cells, so that the clock at the
+# registers and at the forwarding cell track each other over the corners.
+
+set block [ord::get_db_block]
+
+proc track_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+# The register behind a pad's c2p pin, through buffers and inverters
+proc track_register {net} {
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+        set driver [track_driver $net]
+        if {$driver eq "NULL"} {
+            return NULL
+        }
+        set inst [$driver getInst]
+        if {[$inst findITerm CLK] ne "NULL"} {
+            return $inst
+        }
+        if {![regexp {_(buf|inv)_} [[$inst getMaster] getName]]} {
+            return NULL
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return NULL
+}
+
+proc pad_of_port {port} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        set pad_pin [$inst findITerm pad]
+        if {$pad_pin ne "NULL" && [$pad_pin getNet] ne "NULL" && [[$pad_pin getNet] getName] eq $port} {
+            return $inst
+        }
+    }
+    error "no pad on port $port"
+}
+
+# Sinks: the registers of the track outputs and the forwarding pad
+set track_sinks {}
+foreach port $track_clock_ports {
+    set register [track_register [[[pad_of_port $port] findITerm c2p] getNet]]
+    if {$register eq "NULL"} {
+        error "no register drives the pad of $port"
+    }
+    lappend track_sinks [$register findITerm CLK]
+}
+set forward_pin [[pad_of_port trk_clk] findITerm c2p]
+lappend track_sinks $forward_pin
+
+# Where the tree fed the leaf of the last register (trk_strobe): two levels up
+set leaf        [[track_driver [[lindex $track_sinks end-1] getNet]] getInst]
+set branch      [[track_driver [[$leaf findITerm A] getNet]] getInst]
+set source_net  [[$branch findITerm A] getNet]
+set branch_cell [[ord::get_db] findMaster $track_clock_buffer]
+set leaf_cell   [[ord::get_db] findMaster $track_clock_buffer]
+
+# The branch buffer beside the forwarding pad's pin
+set root [odb::dbInst_create $block $branch_cell track_clock_branch]
+set root_net [odb::dbNet_create $block track_clock_branch_net]
+$root_net setSigType CLOCK
+[$root findITerm A] connect $source_net
+[$root findITerm X] connect $root_net
+set box [$forward_pin getBBox]
+$root setLocation [$box xMin] [$box yMin]
+$root setPlacementStatus PLACED
+
+# Leaf buffers, each with an equal share of the sinks by height
+set old_leaves {}
+foreach iterm $track_sinks {
+    lappend old_leaves [$iterm getNet]
+}
+set items {}
+foreach iterm $track_sinks {
+    set box [$iterm getBBox]
+    lappend items [list $iterm [$box xMin] [$box yMin]]
+}
+set items [lsort -integer -index 2 $items]
+set count [llength $items]
+set leaves [expr {($count + $track_clock_fanout - 1) / $track_clock_fanout}]
+set track_clock_cells [list $root]
+for {set index 0} {$index < $leaves} {incr index} {
+    set first [expr {$index * $count / $leaves}]
+    set last  [expr {($index + 1) * $count / $leaves - 1}]
+    set buffer [odb::dbInst_create $block $leaf_cell track_clock_leaf_$index]
+    set net    [odb::dbNet_create $block track_clock_leaf_${index}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $root_net
+    [$buffer findITerm X] connect $net
+    set x 0
+    set y 0
+    foreach item [lrange $items $first $last] {
+        lassign $item iterm item_x item_y
+        $iterm disconnect
+        $iterm connect $net
+        incr x $item_x
+        incr y $item_y
+    }
+    set share [expr {$last - $first + 1}]
+    $buffer setLocation [expr {$x / $share}] [expr {$y / $share}]
+    $buffer setPlacementStatus PLACED
+    lappend track_clock_cells $buffer
+}
+# Tree buffers left without loads go, and so do their nets
+set removed 0
+foreach net [lsort -unique $old_leaves] {
+    while {$net ne "NULL"} {
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        set driver [track_driver $net]
+        if {$loads > 0 || $driver eq "NULL"} {
+            break
+        }
+        set inst [$driver getInst]
+        set input [[$inst findITerm A] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
+        set net $input
+    }
+}
+
+puts [format "Track clock: %d sinks on %d leaves of %s below one %s, fed from %s; %d tree buffers left empty removed" \
+    $count $leaves [$leaf_cell getName] [$branch_cell getName] [$source_net getName] $removed]
+
+detailed_placement
+set track_clock_sta {}
+foreach cell $track_clock_cells {
+    lappend track_clock_sta [get_cells [$cell getName]]
+}
+set_dont_touch $track_clock_sta
+estimate_parasitics -placement

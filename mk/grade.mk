@@ -1,0 +1,74 @@
+#==============================================================================
+# grade.mk  The 125 MHz grade: release 1.1's RTL laid out at 8.0 ns
+#==============================================================================
+
+# The grade is built in a patched copy of its own, made as release 1.1's is,
+# with the grade variable set. Its synthesis, layout, GDS and sign-off sit in
+# the copy's build folder, so release 1.0's and release 1.1's databases are
+# never touched. Inside the copy, GRADE=125 selects the grade's constraints
+# (constraints/func.sdc) and layout settings (flow/settings.tcl).
+
+GRADE_NAME    := 125
+GRADE_DIR     := build/grade_$(GRADE_NAME)
+GRADE_TREE    := $(GRADE_DIR)/tree
+GRADE_LEVEL   := mallee_dsf_$(GRADE_NAME)
+GRADE_CONFIG  := signoff/$(GRADE_LEVEL).toml
+GRADE_SIGNOFF := $(CURDIR)/build/signoff/$(GRADE_LEVEL)
+GRADE_MAKE    := $(MAKE) -C $(GRADE_TREE) GRADE=$(GRADE_NAME) GRADE_COPY=1 ECO_COPY=1
+
+grade-tree:
+	$(call patched_copy,$(GRADE_TREE))
+
+# Stages of the grade, each made in the copy
+GRADE_STAGES := synth equiv floorplan pdn scan place cts route eco finish gds pnr-picture
+$(addprefix grade-,$(GRADE_STAGES)): grade-%: grade-tree
+	$(GRADE_MAKE) $*
+
+# The floorplan check and the proof of the placed netlist against the
+# patched RTL, each after the placement, which they only read
+grade-check-floorplan grade-equiv-place: grade-%: grade-place
+	$(GRADE_MAKE) $*
+
+# The grade's design file and bench at 8.0 ns
+grade-function: grade-tree
+	cd $(GRADE_TREE) && $(SIGNOFF) run $(GRADE_CONFIG) --only design,bench --out $(CURDIR)/build/signoff_function_$(GRADE_NAME)
+
+# Early sign-off of the grade's placed layout
+grade-early: grade-place
+	cd $(GRADE_TREE) && $(SIGNOFF) run $(GRADE_CONFIG) --early build/pnr/place.def \
+	    --out $(CURDIR)/build/signoff_early_$(GRADE_NAME)
+
+# The grade's whole sign-off, recorded in the checkout's runs/signoff.csv
+grade-signoff: grade-gds
+	cp runs/signoff.csv $(GRADE_TREE)/runs/signoff.csv
+	status=0; \
+	cd $(GRADE_TREE) && $(SIGNOFF) run $(GRADE_CONFIG) --out $(GRADE_SIGNOFF) $(SIGNOFF_RECORD) || status=1; \
+	cd $(CURDIR) && cp $(GRADE_TREE)/runs/signoff.csv runs/signoff.csv; \
+	exit $$status
+
+grade-checks:
+	$(GRADE_MAKE) -k checks SIGNOFF_OUT=$(GRADE_SIGNOFF) RUN_NAME="$(RUN_NAME)"
+
+#------------------------------------------------------------------------------
+# Hand-off views of the grade
+#------------------------------------------------------------------------------
+
+# The copy writes its pad map from the grade's final DEF; it must be equal to
+# release 1.0's, which doc/pad_map.rst holds
+GRADE_HANDOFF := build/handoff_$(GRADE_NAME)
+
+grade-handoff: grade-gds
+	$(GRADE_MAKE) handoff SIGNOFF_OUT=$(GRADE_SIGNOFF) HANDOFF_CONFIG=$(GRADE_CONFIG) RUN_NAME="$(RUN_NAME)"
+	cmp doc/pad_map.rst $(GRADE_TREE)/doc/pad_map.rst \
+	    || { echo "the grade's pad map differs from release 1.0's"; exit 1; }
+	@echo "Pad map: the grade's is equal to release 1.0's"
+	rm -rf $(GRADE_HANDOFF)
+	cp -r $(GRADE_TREE)/build/handoff $(GRADE_HANDOFF)
+
+# The copies' own hand-offs take no grade of their own
+ifndef ECO_COPY
+handoff: grade-handoff
+endif
+
+.PHONY: grade-tree grade-function grade-early grade-signoff grade-checks grade-handoff \
+        grade-check-floorplan grade-equiv-place $(addprefix grade-,$(GRADE_STAGES))
