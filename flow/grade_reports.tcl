@@ -13,8 +13,6 @@
 proc track_lag_report {handle} {
     set period [get_property [get_clocks core_clk] period]
     puts $handle [format "%-14s %10s %10s %10s %10s" port "lag slow" "lag fast" "setup" "hold"]
-    set worst_setup ""
-    set worst_hold  ""
     foreach port $::track_clock_ports {
         set setup [get_property [lindex [find_timing_paths -scenes func_slow -path_delay max -to [get_ports $port]] 0] slack]
         set hold  [get_property [lindex [find_timing_paths -scenes func_fast -path_delay min -to [get_ports $port]] 0] slack]
@@ -29,6 +27,7 @@ proc track_lag_report {handle} {
 proc reset_tree_report {handle} {
     set block [ord::get_db_block]
     puts $handle [format "%-28s %7s %8s %14s" "reset net" loads buffers "longest chain"]
+    set found 0
     foreach inst [$block getInsts] {
         if {![regexp $::reset_tree_pattern [$inst getName]]} {
             continue
@@ -60,10 +59,16 @@ proc reset_tree_report {handle} {
             }
         }
         puts $handle [format "%-28s %7d %8d %14d" [$inst getName] $loads $buffers $longest]
+        incr found
+    }
+    if {$found == 0} {
+        error "no reset synchronizer matches $::reset_tree_pattern"
     }
     foreach check {recovery removal} type {max min} scene {func_slow func_fast} {
         set path [lindex [find_timing_paths -scenes $scene -path_delay $type -to [all_registers -async_pins]] 0]
-        if {$path ne ""} {
+        if {$path eq ""} {
+            puts $handle "worst $check $scene: no path"
+        } else {
             puts $handle [format "worst %-8s %-10s %8.3f ns  %s" $check $scene [get_property $path slack] \
                 [get_full_name [get_property $path endpoint]]]
         }

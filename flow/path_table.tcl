@@ -8,6 +8,8 @@
 # fast corner for hold. Functional paths are timed with the functional
 # constraints, scan hops with the scan constraints (scan_en free). Wires are
 # estimated from placement, or extracted where PATH_TABLE_EXTRACT is 1.
+# Clocks are propagated, or ideal where PATH_TABLE_IDEAL is 1, as before the
+# tree is built.
 #
 #   PATH_TABLE_DB=build/pnr/cts.odb PATH_TABLE_FILE=table.txt laypnr flow/path_table.tcl
 
@@ -17,6 +19,7 @@ set_thread_count $thread_count
 set layout_db  [setting_from_env PATH_TABLE_DB      $build_dir/cts.odb]
 set table_file [setting_from_env PATH_TABLE_FILE    $report_dir/path_table.txt]
 set extract    [setting_from_env PATH_TABLE_EXTRACT 0]
+set ideal      [setting_from_env PATH_TABLE_IDEAL   0]
 
 define_corners {*}$timing_corners
 foreach corner $timing_corners {
@@ -25,7 +28,7 @@ foreach corner $timing_corners {
     }
 }
 read_db $layout_db
-set ::clock_tree_built 1
+set ::clock_tree_built [expr {!$ideal}]
 read_sdc -mode func $sdc_file
 read_sdc -mode scan $scan_sdc
 foreach mode {func scan} {
@@ -108,7 +111,8 @@ lappend rows [list "shift and capture hold"       slow [worst "" -scenes scan_sl
 lappend rows [list "shift and capture hold"       fast [worst "" -scenes scan_fast -path_delay min]]
 
 set handle [open $table_file w]
-puts $handle "# Paths of specification 19.11 on $layout_db, [expr {$extract ? {extracted} : {placement estimate}}]"
+puts $handle "# Paths of specification 19.11 on $layout_db, [expr {$extract ? {extracted} : {placement estimate}}],\
+    [expr {$ideal ? {ideal} : {propagated}}] clocks"
 puts $handle [format "%-30s %-5s %9s  %s" path corner slack "from -> to"]
 foreach row $rows {
     lassign $row name corner result

@@ -65,6 +65,16 @@ proc read_driver {net} {
     return NULL
 }
 
+proc clock_loads {net} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    return $loads
+}
+
 proc read_box_centre {iterm} {
     set box [$iterm getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -72,9 +82,10 @@ proc read_box_centre {iterm} {
 
 # Tree buffers left without loads go, and so do their nets, up the tree
 proc read_remove_empty {nets} {
-    set removed 0
+    set removed   0
+    set destroyed {}
     foreach net [lsort -unique $nets] {
-        while {$net ne "NULL"} {
+        while {$net ne "NULL" && [lsearch -exact $destroyed $net] < 0} {
             set loads 0
             foreach iterm [$net getITerms] {
                 if {[$iterm isInputSignal]} {
@@ -89,6 +100,7 @@ proc read_remove_empty {nets} {
             set input [[$inst findITerm A] getNet]
             odb::dbInst_destroy $inst
             odb::dbNet_destroy $net
+            lappend destroyed $net
             incr removed
             set net $input
         }
@@ -101,7 +113,8 @@ proc read_branch {bank} {
     set db     [ord::get_db]
     set block  [ord::get_db_block]
     set macro  [$block findInst [get_full_name [bank_macro $bank]]]
-    set a_leaf [[read_driver [[$macro findITerm A_CLK] getNet]] getInst]
+    set a_net  [[$macro findITerm A_CLK] getNet]
+    set a_leaf [[read_driver $a_net] getInst]
     set source [[$a_leaf findITerm A] getNet]
 
     set sinks {}
@@ -130,7 +143,6 @@ proc read_branch {bank} {
     foreach net [list $root_net $delay_net] {
         $net setSigType CLOCK
     }
-    [$delay findITerm A] connect $source
     [$delay findITerm X] connect $delay_net
     [$root findITerm A] connect $delay_net
     [$root findITerm X] connect $root_net
@@ -165,6 +177,21 @@ proc read_branch {bank} {
         lappend cells $buffer
     }
     set removed [read_remove_empty $old_nets]
+
+    # The branch is fed where the macro's leaf is fed, or from that leaf
+    # where the net above it has no room left under the fanout limit
+    set tap NULL
+    foreach net [list $source $a_net] {
+        if {[clock_loads $net] < $::cts_cluster_size} {
+            set tap $net
+            break
+        }
+    }
+    if {$tap eq "NULL"} {
+        error "bank $bank: no clock net near A_CLK has room for the delayed branch"
+    }
+    [$delay findITerm A] connect $tap
+    set source $tap
     return [list [list [$delay getName]] [lmap cell $cells {$cell getName}] $leaves $removed [$source getName]]
 }
 
@@ -194,6 +221,7 @@ proc read_delay_step {bank delays step} {
         set name read_delay_${bank}_[llength $delays]
         set cell [insert_buffer -buffer_cell [lindex $step [llength $delays]] -load_pins $load \
             -buffer_name $name -net_name ${name}_net]
+        [[[$block findInst [get_full_name $cell]] findITerm X] getNet] setSigType CLOCK
         lappend delays [get_full_name $cell]
     }
     foreach name $delays master $step {
@@ -216,6 +244,9 @@ for {set bank 0} {$bank < $read_delay_banks} {incr bank} {
     foreach step $read_delay_steps {
         set delays [read_delay_step $bank $delays $step]
         lassign [bank_legs $bank] step_access step_return
+        if {$step_access eq "" || $step_return eq ""} {
+            error "bank $bank: no access or return path is timed"
+        }
         if {$chosen ne "" && $step_return < $read_return_floor} {
             set delays [read_delay_step $bank $delays $chosen]
             break

@@ -67,6 +67,7 @@ proc point_name {path side} {
 
 set table [open $table_file w]
 puts $table "# bank instance request_ns access_ns return_ns distance_mm request_start access_end return_end"
+puts $table [format "# period %.3f" [get_property [get_clocks core_clk] period]]
 foreach macro [lsort [get_cells -filter "ref_name == $sram_cell" *]] {
     set name [get_full_name $macro]
     if {![regexp {u_bank_(\d+)} $name -> bank]} {

@@ -3,9 +3,8 @@
 #==============================================================================
 
 # Sourced by place.tcl in the 125 MHz grade, after timing-driven placement and
-# before repair. The timing pass of placement buffers long nets, so the
-# buffers and inverter pairs that it left on a reset net are taken out
-# first, and every load goes back on the net. Each reset net leaves its synchronizer's bypass mux. Its
+# before repair. Buffers that placement may have left on a reset net are
+# taken out first, and every load goes back on the net. Each reset net leaves its synchronizer's bypass mux. Its
 # loads are split by location into clusters of at most reset_tree_fanout,
 # each cluster gets a buffer at its centre, and the buffers are clustered in
 # turn until the mux drives no more than reset_tree_fanout of them. Each
@@ -42,32 +41,24 @@ proc reset_item {iterm} {
     return [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Buffers and inverter pairs behind the net go; their loads join the net.
-# Returns the number of cells removed.
+# Buffers behind the net go, and their loads join the net. Returns the
+# number of buffers removed.
 proc flatten_reset_net {net} {
     set removed 0
-    set pending [list [list $net 0]]
-    set loads {}
-    set cells {}
+    set pending [list $net]
+    set loads   {}
+    set cells   {}
     while {[llength $pending] > 0} {
-        lassign [lindex $pending 0] current inverted
+        set current [lindex $pending 0]
         set pending [lrange $pending 1 end]
         foreach iterm [$current getITerms] {
             if {![$iterm isInputSignal]} {
                 continue
             }
-            set inst   [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {[regexp {_(buf|inv)_} $master]} {
-                set flip [expr {[string match *_inv_* $master] ? !$inverted : $inverted}]
+            set inst [$iterm getInst]
+            if {[string match *_buf_* [[$inst getMaster] getName]]} {
                 lappend cells $inst
-                foreach output [$inst getITerms] {
-                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                        lappend pending [list [$output getNet] $flip]
-                    }
-                }
-            } elseif {$inverted} {
-                error "reset net [$net getName]: [$inst getName] sits behind an odd number of inverters"
+                lappend pending [[$inst findITerm X] getNet]
             } else {
                 lappend loads $iterm
             }
@@ -80,16 +71,9 @@ proc flatten_reset_net {net} {
         }
     }
     foreach inst $cells {
-        set outputs {}
-        foreach output [$inst getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                lappend outputs [$output getNet]
-            }
-        }
+        set output [[$inst findITerm X] getNet]
         odb::dbInst_destroy $inst
-        foreach output $outputs {
-            odb::dbNet_destroy $output
-        }
+        odb::dbNet_destroy $output
         incr removed
     }
     return $removed
@@ -128,23 +112,6 @@ proc build_reset_tree {net prefix masters size} {
             set count [llength $cluster]
             $buffer setLocation [expr {$x / $count}] [expr {$y / $count}]
             $buffer setPlacementStatus PLACED
-            # The buffer joins the region of most of its loads, if they have one
-            set votes [dict create]
-            foreach item $cluster {
-                set group [[[lindex $item 0] getInst] getGroup]
-                if {$group ne "NULL"} {
-                    dict incr votes $group
-                }
-            }
-            if {[dict size $votes] > 0} {
-                set best ""
-                dict for {group votes_for} $votes {
-                    if {$best eq "" || $votes_for > [dict get $votes $best]} {
-                        set best $group
-                    }
-                }
-                $best addInst $buffer
-            }
             foreach iterm [$buffer getITerms] {
                 if {[$iterm isOutputSignal]} {
                     $iterm connect $output

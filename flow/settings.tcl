@@ -221,6 +221,9 @@ set fill_cells          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # Each release stage reads these but acts on them only in the grade.
 
+# First stages of the synchronizers, which the stitcher keeps from lockups
+set sync_first_pattern {\.first_stage(\\?\[\d+\\?\])?\$}
+
 # Timing pass of placement: no repair of its own is kept
 set grade_timing_pass_options {-keep_resize_below_overflow 0}
 
@@ -250,7 +253,7 @@ set reset_tree_fanout  8
 # hold at the fast corner is short of track_hold_margin, and its last cell
 # is trimmed to the smallest that still holds.
 set track_clock_ports  {}
-for {set bit 0} {$bit < 16} {incr bit} {
+foreach bit {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} {
     lappend track_clock_ports "trk_data\[$bit\]"
 }
 lappend track_clock_ports trk_strobe

@@ -147,33 +147,38 @@ foreach inst [$block getInsts] {
 }
 set pool [lsort -integer -index 2 $pool]
 
-# Grade: a delayed bank's registers are one segment of one chain. They are
-# sorted as one at their mean height, and no band edge falls inside them.
-set band_key {}
+# Grade: each delayed bank is one segment of one chain, so it leaves the
+# pool. It joins the band that its mean height falls in, and that band takes
+# as many fewer other registers, so every chain keeps its share.
+set total       [llength $pool]
+set bank_items  [dict create]
+set bank_rank   [dict create]
 if {$grade ne ""} {
-    set bank_sum [dict create]
-    set bank_count [dict create]
+    set heights {}
+    set kept {}
     foreach item $pool {
         set bank [delayed_bank [lindex $item 0]]
-        if {$bank ne ""} {
-            dict incr bank_sum $bank [lindex $item 2]
-            dict incr bank_count $bank
-        }
-    }
-    set keyed {}
-    foreach item $pool {
-        set bank [delayed_bank [lindex $item 0]]
-        if {$bank ne ""} {
-            set key [expr {[dict get $bank_sum $bank] / [dict get $bank_count $bank]}]
-            lappend keyed [list {*}$item $key $bank]
+        if {$bank eq ""} {
+            lappend kept $item
         } else {
-            lappend keyed [list {*}$item [lindex $item 2] ""]
+            dict lappend bank_items $bank $item
         }
+        lappend heights [lindex $item 2]
     }
-    set pool {}
-    foreach item [lsort -integer -index 3 [lsort -index 4 $keyed]] {
-        lappend pool [lrange $item 0 2]
-        lappend band_key [lindex $item 4]
+    set pool $kept
+    dict for {bank items} $bank_items {
+        set sum 0
+        foreach item $items {
+            incr sum [lindex $item 2]
+        }
+        set mean  [expr {$sum / [llength $items]}]
+        set below 0
+        foreach height $heights {
+            if {$height < $mean} {
+                incr below
+            }
+        }
+        dict set bank_rank $bank [expr {min($chain_count - 1, $below * $chain_count / $total)}]
     }
 }
 
@@ -183,29 +188,23 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 set chain_by_rank [lsort -integer -index 1 $chain_by_rank]
 
-# A band edge that would fall inside a delayed bank moves to the bank's end
-proc band_edge {index} {
-    set total [llength $::pool]
-    if {$::band_key eq ""} {
-        return $index
-    }
-    while {$index > 0 && $index < $total && [lindex $::band_key $index] ne ""
-           && [lindex $::band_key $index] eq [lindex $::band_key [expr {$index - 1}]]} {
-        incr index
-    }
-    return $index
-}
-
 # Manhattan distance between two pool items {inst x y}
 proc hop {from to} {
     return [expr {abs([lindex $from 1] - [lindex $to 1]) + abs([lindex $from 2] - [lindex $to 2])}]
 }
 
-set total [llength $pool]
+set first 0
 for {set rank 0} {$rank < $chain_count} {incr rank} {
-    set chain [lindex $chain_by_rank $rank 0]
-    set first [band_edge [expr {$rank * $total / $chain_count}]]
-    set last  [expr {[band_edge [expr {($rank + 1) * $total / $chain_count}]] - 1}]
+    set chain  [lindex $chain_by_rank $rank 0]
+    set share  [expr {($rank + 1) * $total / $chain_count - $rank * $total / $chain_count}]
+    set banks  {}
+    dict for {bank bank_of} $bank_rank {
+        if {$bank_of == $rank} {
+            lappend banks $bank
+            incr share [expr {-[llength [dict get $bank_items $bank]]}]
+        }
+    }
+    set last [expr {$first + $share - 1}]
 
     # West to east by branch, so that each branch change costs one lockup
     set groups [dict create]
@@ -222,6 +221,11 @@ for {set rank 0} {$rank < $chain_count} {incr rank} {
         lappend order [list $branch [expr {$sum / double([llength $items])}]]
     }
     set order [lsort -real -index 1 $order]
+    foreach bank $banks {
+        lappend order [list delayed:bank_$bank 0]
+        dict set groups delayed:bank_$bank [dict get $bank_items $bank]
+    }
+    set first [expr {$last + 1}]
 
     set members {}
     set segments {}
@@ -249,6 +253,11 @@ for {set rank 0} {$rank < $chain_count} {incr rank} {
         for {set index 1} {$index < [llength $members]} {incr index} {
             set before [lindex $members [expr {$index - 1}]]
             set after  [lindex $members $index]
+            set inside [delayed_bank [lindex $before 0]]
+            if {($inside ne "" && $inside eq [delayed_bank [lindex $after 0]])
+                || [regexp $::sync_first_pattern [[lindex $before 0] getName]]} {
+                continue
+            }
             foreach candidate [list $segment $reversed] {
                 set cost [expr {[hop $before [lindex $candidate 0]] + [hop [lindex $candidate end] $after]
                                 - [hop $before $after]}]
@@ -257,8 +266,37 @@ for {set rank 0} {$rank < $chain_count} {incr rank} {
                 }
             }
         }
+        if {$best eq ""} {
+            error "chain $chain has no place for a delayed bank"
+        }
         lassign $best cost index candidate
         set members [linsert $members $index {*}$candidate]
+    }
+
+    # Grade: a synchronizer's first stage may feed no lockup latch, so one
+    # that ends its branch's run moves to the head of that run
+    if {$grade ne ""} {
+        set moved 1
+        while {$moved} {
+            set moved 0
+            for {set index 0} {$index < [llength $members] - 1} {incr index} {
+                set inst [lindex $members $index 0]
+                set next [lindex $members [expr {$index + 1}] 0]
+                if {![regexp $sync_first_pattern [$inst getName]] || [flop_branch $inst] eq [flop_branch $next]} {
+                    continue
+                }
+                set head $index
+                while {$head > 0 && [flop_branch [lindex $members [expr {$head - 1}] 0]] eq [flop_branch $inst]} {
+                    incr head -1
+                }
+                if {$head == $index} {
+                    error "chain $chain: [$inst getName] is alone on its clock branch"
+                }
+                set item    [lindex $members $index]
+                set members [linsert [lreplace $members $index $index] $head $item]
+                set moved 1
+            }
+        }
     }
     dict set chain_members $chain [lmap item $members {lindex $item 0}]
 }

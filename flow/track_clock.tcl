@@ -66,20 +66,17 @@ lappend track_sinks $forward_pin
 
 # Where the tree fed the leaf of the last register (trk_strobe): two levels up
 set leaf        [[track_driver [[lindex $track_sinks end-1] getNet]] getInst]
-set branch      [[track_driver [[$leaf findITerm A] getNet]] getInst]
+set parent_net  [[$leaf findITerm A] getNet]
+set branch      [[track_driver $parent_net] getInst]
 set source_net  [[$branch findITerm A] getNet]
 set branch_cell [[ord::get_db] findMaster $track_clock_buffer]
 set leaf_cell   [[ord::get_db] findMaster $track_clock_buffer]
 
-# The branch buffer beside the forwarding pad's pin
+# The branch buffer
 set root [odb::dbInst_create $block $branch_cell track_clock_branch]
 set root_net [odb::dbNet_create $block track_clock_branch_net]
 $root_net setSigType CLOCK
-[$root findITerm A] connect $source_net
 [$root findITerm X] connect $root_net
-set box [$forward_pin getBBox]
-$root setLocation [$box xMin] [$box yMin]
-$root setPlacementStatus PLACED
 
 # Leaf buffers, each with an equal share of the sinks by height
 set old_leaves {}
@@ -117,10 +114,22 @@ for {set index 0} {$index < $leaves} {incr index} {
     $buffer setPlacementStatus PLACED
     lappend track_clock_cells $buffer
 }
+
+# The branch buffer between its leaves
+set x 0
+set y 0
+foreach buffer [lrange $track_clock_cells 1 end] {
+    lassign [$buffer getLocation] leaf_x leaf_y
+    incr x $leaf_x
+    incr y $leaf_y
+}
+$root setLocation [expr {$x / $leaves}] [expr {$y / $leaves}]
+$root setPlacementStatus PLACED
 # Tree buffers left without loads go, and so do their nets
-set removed 0
+set removed   0
+set destroyed {}
 foreach net [lsort -unique $old_leaves] {
-    while {$net ne "NULL"} {
+    while {$net ne "NULL" && [lsearch -exact $destroyed $net] < 0} {
         set loads 0
         foreach iterm [$net getITerms] {
             if {[$iterm isInputSignal]} {
@@ -135,10 +144,35 @@ foreach net [lsort -unique $old_leaves] {
         set input [[$inst findITerm A] getNet]
         odb::dbInst_destroy $inst
         odb::dbNet_destroy $net
+        lappend destroyed $net
         incr removed
         set net $input
     }
 }
+
+# Fed two levels above the sinks, as the tree fed trk_strobe's leaf, or one
+# level above them where that net has no room left under the fanout limit
+set tap NULL
+foreach net [list $source_net $parent_net] {
+    if {[lsearch -exact $destroyed $net] >= 0} {
+        continue
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    if {$loads < $cts_cluster_size} {
+        set tap $net
+        break
+    }
+}
+if {$tap eq "NULL"} {
+    error "no clock net above trk_strobe's register has room for the track branch"
+}
+[$root findITerm A] connect $tap
+set source_net $tap
 
 puts [format "Track clock: %d sinks on %d leaves of %s below one %s, fed from %s; %d tree buffers left empty removed" \
     $count $leaves [$leaf_cell getName] [$branch_cell getName] [$source_net getName] $removed]
