@@ -105,7 +105,7 @@ proc read_remove_empty {nets} {
             set net $input
         }
     }
-    return $removed
+    return [list $removed $destroyed]
 }
 
 # The bank's branch: returns the delay cells' names, nearest the buffer first
@@ -116,6 +116,18 @@ proc read_branch {bank} {
     set a_net  [[$macro findITerm A_CLK] getNet]
     set a_leaf [[read_driver $a_net] getInst]
     set source [[$a_leaf findITerm A] getNet]
+
+    # Nets that may feed the branch, read before any tree buffer goes
+    set candidates [list $source $a_net]
+    set net $source
+    for {set level 0} {$level < 8} {incr level} {
+        set driver [read_driver $net]
+        if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+            break
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+        lappend candidates $net
+    }
 
     set sinks {}
     set old_nets {}
@@ -176,12 +188,15 @@ proc read_branch {bank} {
         $buffer setPlacementStatus PLACED
         lappend cells $buffer
     }
-    set removed [read_remove_empty $old_nets]
+    lassign [read_remove_empty $old_nets] removed removed_nets
 
-    # The branch is fed where the macro's leaf is fed, or from that leaf
-    # where the net above it has no room left under the fanout limit
+    # The branch is fed where the macro's leaf is fed, else from that leaf
+    # or the nearest net above that has room under the fanout limit
     set tap NULL
-    foreach net [list $source $a_net] {
+    foreach net $candidates {
+        if {[lsearch -exact $removed_nets $net] >= 0} {
+            continue
+        }
         if {[clock_loads $net] < $::cts_cluster_size} {
             set tap $net
             break

@@ -9,8 +9,8 @@
 # each cluster gets a buffer at its centre, and the buffers are clustered in
 # turn until the mux drives no more than reset_tree_fanout of them. Each
 # level has a stronger buffer than the one below, since its wires are longer.
-# The buffers are kept from repair, which then only adds repeaters on long
-# wires and does not build the long chains that it strings on such nets
+# Repair may still size the buffers and add repeaters on long wires, but it
+# does not string the long chains that it builds on such nets unaided
 # (specification 19.7).
 
 # Items are {iterm x y}. Clusters of at most size, by halving along the
@@ -98,7 +98,6 @@ proc build_reset_tree {net prefix masters size} {
             set name   "${prefix}_${level}_$index"
             set master [[ord::get_db] findMaster [lindex $masters [expr {min($level, [llength $masters] - 1)}]]]
             set buffer [odb::dbInst_create $block $master $name]
-            lappend ::reset_tree_cells $name
             set output [odb::dbNet_create $block "${name}_net"]
             set x 0
             set y 0
@@ -130,7 +129,6 @@ proc build_reset_tree {net prefix masters size} {
 }
 
 set reset_trees {}
-set reset_tree_cells {}
 set reset_muxes {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {[regexp $reset_tree_pattern [$inst getName]]} {
@@ -152,8 +150,3 @@ foreach inst $reset_muxes {
     puts [format "Reset: %-28s %5d loads, %4d buffers in %d levels, %d placement buffers taken out" \
         [$net getName] $loads $buffers $levels $flattened]
 }
-
-# The planned buffers stay as built: placement's timing pass and repair may
-# add repeaters on the tree's long wires, but neither removes nor resizes
-# the tree itself
-set_dont_touch [get_cells $reset_tree_cells]

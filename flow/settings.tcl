@@ -245,7 +245,7 @@ set read_return_floor  0.50
 # Reset trees from each synchronizer's bypass mux, built before repair, with
 # the buffer of each level from the loads up
 set reset_tree_pattern {\.u_rst_\w+\.u_mux$}
-set reset_tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set reset_tree_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set reset_tree_fanout  8
 
 # Track output registers and the trk_clk forwarding pad on one branch of the

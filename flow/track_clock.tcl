@@ -70,6 +70,18 @@ set parent_net  [[$leaf findITerm A] getNet]
 set branch      [[track_driver $parent_net] getInst]
 set source_net  [[$branch findITerm A] getNet]
 set branch_cell [[ord::get_db] findMaster $track_clock_buffer]
+
+# Nets that may feed the branch, read before any tree buffer goes
+set candidates [list $source_net $parent_net]
+set net $source_net
+for {set level 0} {$level < 8} {incr level} {
+    set driver [track_driver $net]
+    if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+        break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    lappend candidates $net
+}
 set leaf_cell   [[ord::get_db] findMaster $track_clock_buffer]
 
 # The branch buffer
@@ -150,10 +162,10 @@ foreach net [lsort -unique $old_leaves] {
     }
 }
 
-# Fed two levels above the sinks, as the tree fed trk_strobe's leaf, or one
-# level above them where that net has no room left under the fanout limit
+# Fed two levels above the sinks, as the tree fed trk_strobe's leaf, else
+# from the nearest net above that has room under the fanout limit
 set tap NULL
-foreach net [list $source_net $parent_net] {
+foreach net $candidates {
     if {[lsearch -exact $destroyed $net] >= 0} {
         continue
     }
