@@ -71,14 +71,15 @@ signoff-early: place
 signoff-full: gds
 	$(SIGNOFF) run $(CONFIG) --out build/signoff/mallee_dsf
 
-# Every result from a clean checkout, three levels side by side: release 1.0,
-# the fault mask ECO (release 1.1) on release 1.0's routed database, and the
-# 125 MHz grade (release 2.0), each to GDS, each with its whole sign-off run
-# recorded and the project's own checks on its final layout. The layouts run
-# at their pinned 8 threads each. Each level records into a copy of
-# runs/signoff.csv as it stood at the start, and its own rows are merged back
-# at the end. Every step runs even when one before it fails, and make fails
-# if any did.
+# Every result from a clean checkout: release 1.0, the fault mask ECO
+# (release 1.1) on release 1.0's routed database, and the 125 MHz grade
+# (release 2.0). The three layouts are built side by side at their pinned 8
+# threads each. The whole sign-off runs then go one at a time, since each
+# takes up to 25 GB at its peak and three at once ran out of memory, each
+# followed by the project's own checks on its layout. Each level records
+# into a copy of runs/signoff.csv as it stood at the start, and its rows are
+# merged back at the end. Every step runs even when one before it fails, and
+# make fails if any did.
 SIGNOFF_JOBS  ?= 3
 RECORD_START  := build/signoff/record_start.csv
 
@@ -86,12 +87,13 @@ signoff:
 	@mkdir -p build/signoff
 	cp runs/signoff.csv $(RECORD_START)
 	@start=$$(date +%s); status=0; \
-	$(MAKE) -k -j$(SIGNOFF_JOBS) --output-sync=target signoff-level-1.0 signoff-level-1.1 signoff-level-2.0 \
-	    || status=1; \
+	$(MAKE) -k -j$(SIGNOFF_JOBS) --output-sync=target gds eco-gds grade-gds || status=1; \
+	echo "make signoff: layouts after $$(( $$(date +%s) - start )) s"; \
+	$(MAKE) -k signoff-level-1.0 signoff-level-1.1 signoff-level-2.0 || status=1; \
 	$(PYTHON) runs/merge_record.py --into runs/signoff.csv --start $(RECORD_START) \
-	    --level mallee_dsf=build/signoff/record_mallee_dsf.csv \
-	    --level $(ECO_LEVEL)=$(ECO_TREE)/runs/signoff.csv \
-	    --level $(GRADE_LEVEL)=$(GRADE_TREE)/runs/signoff.csv || status=1; \
+	    --level mallee_dsf=build/signoff/record_mallee_dsf.csv=build/signoff/mallee_dsf/report.json \
+	    --level $(ECO_LEVEL)=$(ECO_TREE)/runs/signoff.csv=$(ECO_SIGNOFF)/report.json \
+	    --level $(GRADE_LEVEL)=$(GRADE_TREE)/runs/signoff.csv=$(GRADE_SIGNOFF)/report.json || status=1; \
 	echo "make signoff: $$(( $$(date +%s) - start )) s, status $$status"; \
 	exit $$status
 

@@ -6,7 +6,7 @@
 # each path class that the specification estimates for the 125 MHz grade,
 # with its end points, at the slow corner for setup and recovery and at the
 # fast corner for hold. Functional paths are timed with the functional
-# constraints, scan hops with the scan constraints (scan_en free). Wires are
+# constraints, scan paths with those of shift and of capture mode. Wires are
 # estimated from placement, or extracted where PATH_TABLE_EXTRACT is 1.
 # Clocks are propagated, or ideal where PATH_TABLE_IDEAL is 1, as before the
 # tree is built.
@@ -29,9 +29,10 @@ foreach corner $timing_corners {
 }
 read_db $layout_db
 set ::clock_tree_built [expr {!$ideal}]
-read_sdc -mode func $sdc_file
-read_sdc -mode scan $scan_sdc
-foreach mode {func scan} {
+read_sdc -mode func    $sdc_file
+read_sdc -mode shift   $root_dir/constraints/shift.sdc
+read_sdc -mode capture $root_dir/constraints/capture.sdc
+foreach mode {func shift capture} {
     foreach corner $timing_corners {
         define_scene ${mode}_$corner -mode $mode -liberty $lib_files($corner)
     }
@@ -105,10 +106,12 @@ lappend rows [list "in_stall, one in_clk period"  slow [worst "" -scenes func_sl
 lappend rows [list "worst other core path"        slow [worst $other_core -scenes func_slow -path_delay max \
                                                             -from [get_clocks core_clk] -to [get_clocks core_clk] \
                                                             -group_path_count 2000 -endpoint_path_count 1]]
-lappend rows [list "scan hop into read register"  slow [worst "" -scenes scan_slow -path_delay min -to $read_scan]]
-lappend rows [list "scan hop into read register"  fast [worst "" -scenes scan_fast -path_delay min -to $read_scan]]
-lappend rows [list "shift and capture hold"       slow [worst "" -scenes scan_slow -path_delay min]]
-lappend rows [list "shift and capture hold"       fast [worst "" -scenes scan_fast -path_delay min]]
+lappend rows [list "scan hop into read register"  slow [worst "" -scenes shift_slow -path_delay min -to $read_scan]]
+lappend rows [list "scan hop into read register"  fast [worst "" -scenes shift_fast -path_delay min -to $read_scan]]
+lappend rows [list "shift hold"                   slow [worst "" -scenes shift_slow -path_delay min]]
+lappend rows [list "shift hold"                   fast [worst "" -scenes shift_fast -path_delay min]]
+lappend rows [list "capture hold"                 slow [worst "" -scenes capture_slow -path_delay min]]
+lappend rows [list "capture hold"                 fast [worst "" -scenes capture_fast -path_delay min]]
 
 set handle [open $table_file w]
 puts $handle "# Paths of specification 19.11 on $layout_db, [expr {$extract ? {extracted} : {placement estimate}}],\

@@ -46,6 +46,11 @@ grade-signoff: grade-gds
 	cd $(CURDIR) && cp $(GRADE_TREE)/runs/signoff.csv runs/signoff.csv; \
 	exit $$status
 
+# The README's picture of the grade, committed with this rule as its generator
+grade-doc-picture: grade-finish
+	$(GRADE_MAKE) -o build/pnr/final.odb doc-picture
+	cp $(GRADE_TREE)/doc/layout.png doc/layout_125.png
+
 grade-checks:
 	$(GRADE_MAKE) -k checks SIGNOFF_OUT=$(GRADE_SIGNOFF) RUN_NAME="$(RUN_NAME)"
 
@@ -70,5 +75,5 @@ ifndef ECO_COPY
 handoff: grade-handoff
 endif
 
-.PHONY: grade-tree grade-function grade-early grade-signoff grade-checks grade-handoff \
+.PHONY: grade-tree grade-function grade-early grade-signoff grade-checks grade-handoff grade-doc-picture \
         grade-check-floorplan grade-equiv-place $(addprefix grade-,$(GRADE_STAGES))

@@ -3,15 +3,17 @@
 # merge_record.py  Merge each level's sign-off record into runs/signoff.csv
 # =============================================================================
 
-"""make signoff runs its levels side by side, each recording into a copy of
-runs/signoff.csv as it stood at the start. This script writes the record
-again from the start copy, with each named level's rows taken from that
-level's own copy. A level whose copy is missing or holds none of its rows is
-an error, so that a run that did not record is never taken for one that did.
+"""make signoff runs each level's sign-off into a copy of runs/signoff.csv as it
+stood at the start. This script writes the record again from the start copy,
+with each named level's rows taken from that level's own copy. A level whose
+copy is missing or holds none of its rows, or whose sign-off report is older
+than the start copy, is an error, so that a run that did not finish is never
+taken for one that recorded.
 """
 
 import argparse
 import csv
+import os
 import sys
 
 
@@ -53,15 +55,19 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--into", required=True, help="record to write")
     parser.add_argument("--start", required=True, help="copy of the record from before the runs")
-    parser.add_argument("--level", action="append", default=[], metavar="LEVEL=CSV",
-                        help="a level and the record that its run wrote")
+    parser.add_argument("--level", action="append", default=[], metavar="LEVEL=CSV=REPORT",
+                        help="a level, the record that its run wrote and its report.json")
     args = parser.parse_args()
     try:
         levels = {}
+        started = os.path.getmtime(args.start)
         for item in args.level:
-            level, _, path = item.partition("=")
-            if not level or not path:
-                raise ValueError(f"--level {item}: give LEVEL=CSV")
+            parts = item.split("=")
+            if len(parts) != 3 or not all(parts):
+                raise ValueError(f"--level {item}: give LEVEL=CSV=REPORT")
+            level, path, report = parts
+            if not os.path.isfile(report) or os.path.getmtime(report) < started:
+                raise ValueError(f"level {level}: no sign-off report from this run at {report}")
             levels[level] = read_rows(path)
         rows = merge(read_rows(args.start), levels)
     except (OSError, ValueError) as error:
