@@ -157,7 +157,8 @@ specification and mallee-DSF interface.
 For R1 to R17 the covering test or run was run on the layout of the hold
 ECO, with the results below. Sign-off checks are those of the whole sign-off
 run 008; the unit test and the floorplan check were run on their own. R18 to
-R21 belong to the 125 MHz grade, which has no layout yet.
+R21 belong to the 125 MHz grade, and their runs are those of its layout and
+of the release run 017.
 
 .. table:: Results of the covering tests and runs
 
@@ -189,13 +190,18 @@ R21 belong to the 125 MHz grade, which has no layout yet.
    R16  bench run resets from random starts, unit test   pass (run 008, bench;
         in four states                                   unit test 6 of 6)
    R17  bench runs softreset and ring                    pass (run 008, bench)
-   R18  floorplan check and scan shift simulation on     open: the grade has no
-        the grade's layouts                              layout yet
-   R19  the grade's bench from the patched copy, ring    RTL: pass at 8.0 ns (run
-        run with MASK, on the RTL and the netlists       012); netlists open, the
-                                                         grade has no layout yet
-   R20  shift and capture hold at slow and fast, scan    open: the grade has no
-        shift simulation, on the grade's routed layout   layout yet
+   R18  floorplan check and scan shift simulation on     pass: 16 chains of 505 or
+        the grade's layouts                              506 flops, none outside
+                                                         (CI on the placement, run
+                                                         017 on the routed layout)
+   R19  the grade's bench from the patched copy, ring    pass: RTL at 8.0 ns (run
+        run with MASK, on the RTL and the netlists       012), gate-level 24 of 24
+                                                         on the synthesized and
+                                                         routed netlists (run 017)
+   R20  shift and capture hold at slow and fast, scan    pass: hold +0.378 ns at
+        shift simulation, on the grade's routed layout   slow, +0.139 ns at fast;
+                                                         16 chains shifted (run
+                                                         017)
    R21  design and bench checks with the grade's design  pass, ring_clk at 40.3 ns;
         file at 8.0 ns and release 1.0's at 10 ns        figures at 10 ns unchanged
                                                          (run 012)

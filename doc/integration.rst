@@ -453,3 +453,58 @@ section 8: its whole run gave SIGNOFF OPEN with the top_layer item of the
 routing check open as a fault of the command, and the floorplan check's
 routing-layer item passed on the ECO's routed DEF in its place.
 
+10. The 125 MHz grade
+=====================
+
+The 125 MHz grade (release 2.0) is release 1.1's function laid out anew with
+core_clk and in_clk at 8.0 ns (mallee-DSF specification, section 19). The
+die, the core, the pad ring, every pad's place and the package are release
+1.0's, and sign-off's frozen check holds the pins, their order and the
+outline against release 1.0's final DEF, so the pad map of section 2 and the
+supplies of section 3 hold unchanged. The grade's own pad map, written from
+its final DEF, is checked equal to ``doc/pad_map.rst`` when its views are
+made. What differs for integration is listed below.
+
+- Clocks. core_clk and in_clk run at up to 125 MHz and trk_clk follows
+  core_clk. ring_clk and the test modes stay at 25 MHz at most. The port
+  windows keep their values in ns (mallee-DSF interface, section 8), so the
+  input bus leaves 3.0 ns of setup before each in_clk edge and in_stall is
+  held to 8.0 ns.
+- Constraints. The views' SDC files set ``::env(GRADE)`` to 125 before the
+  constraints, which then take the grade's periods and bounds. The same
+  files without that line give the 100 MHz grade.
+- Scan. The 16 chains keep their ports and lengths of 505 or 506 flops, but
+  their order is the grade's own, with 155 lockup latches, and each bank's
+  read-data registers form one segment clocked later than the bank. Test
+  patterns of release 1.0 or 1.1 do not apply.
+- Timing models. The read-data registers of each bank sit on a delayed
+  clock branch, and the track outputs and trk_clk on one branch of their
+  own, so the grade's timing models and SPEF are its own and replace those
+  of release 1.1 in any top-level analysis.
+
+``make handoff`` writes the grade's views into ``build/handoff_125/``, the
+same set as in section 1, from the grade's database in
+``build/grade_125/tree/build/pnr`` and its sign-off run in
+``build/signoff/mallee_dsf_125``.
+
+.. table:: The 125 MHz grade against release 1.1
+
+   ================================ ===================== =====================
+   Figure                           Release 1.1, run 017  Release 2.0, run 017
+   ================================ ===================== =====================
+   core period                      10 ns                 8.0 ns
+   setup slack, slow corner         +1.357 ns           +0.326 ns
+   hold slack, fast corner          +0.140 ns            +0.139 ns
+   port skew                        0.166 ns        0.359 ns
+   placed cells                     37,857           37,426
+   cell area                        837,004 um2            839,755 um2
+   power at the workload            102.48 mW           128.56 mW
+   static drop                      3.43 mV (0.29 %)            5.25 mV (0.44 %)
+   read path, worst leg             +1.357 ns, bank 5            +0.358 ns, bank 6
+   DRC and LVS                      clean           clean
+   ================================ ===================== =====================
+
+The grade is not signed off either, for the same reason as in section 8: its
+whole run gave SIGNOFF OPEN with the top_layer item of the routing check open
+as a fault of the command, and the floorplan check's routing-layer item
+passed on the grade's routed DEF in its place.

@@ -393,6 +393,29 @@ below.
                                         ns), 32 core cycles       ns), 40 core cycles
    ==================================== ========================= =========================
 
+The port timing of the 125 MHz grade's layout is listed below as slack
+against the windows above. Sign-off timed it in the release run 017, and the
+two figures that its reports do not list are from the router's extraction of
+the same layout (run 014). Setup is at the slow corner, hold at the fast
+corner.
+
+.. table:: Measured port timing of the 125 MHz grade (run 017)
+
+   ==================================== ============== ==================================
+   Ports                                Slack (ns)     Worst path
+   ==================================== ============== ==================================
+   in_data, in_valid setup              +1.151         in_data[14] into capture_data[14]
+   in_data, in_valid hold               +0.854         in_data[3], run 014
+   trk_data, trk_strobe setup           +0.446         trk_strobe
+   trk_data, trk_strobe hold            +0.391         trk_data[14]
+   ring_out, fault setup                +2.273         fault, from its register
+   in_stall, one in_clk period          +0.926         from its register, run 014
+   ==================================== ============== ==================================
+
+The track data reach their pins 3.01 to 3.28 ns after trk_clk at the slow
+corner and 0.43 to 0.54 ns after it at the fast corner, inside the receiver's
+window of 0.05 to 3.70 ns (mallee-DSF specification, section 19.5).
+
 9. Test modes
 =============
 

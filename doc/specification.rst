@@ -758,10 +758,11 @@ run at 8.0 ns, so each track sends 125 Mbit/s, while ring_clk and scan shift
 stay at 40 ns. The grade carries the function of release 1.1 and is a new
 layout of that RTL in the same die of 3,700 x 2,520 um, with the same pad
 ring, pad positions and package, so it fits the board and the 68-lead QFN of
-release 1.0. No layout of the grade exists yet. Every figure at 8.0 ns in
-this section is therefore an estimate, taken from the Liberty models or from
-a measured path of release 1.0 moved to the shorter period, until a run of
-the grade measures it.
+release 1.0. It is released as 2.0. The figures of this section are measured
+on the grade's layout and name their run: run 013 for the first placement
+with release 1.0's layout steps, run 014 for the grade's own structure and
+run 017 for the release sign-off. The estimates made before the layout are
+kept beside them in section 19.11.
 
 19.1 Clocks and function
 ------------------------
@@ -800,22 +801,33 @@ clock must then keep its own period of 40 ns and not follow the core period
 
 The grade is signed off as the level mallee_dsf_125, with the limits of
 ``signoff/mallee_dsf_125.limits.toml``. Its frozen table keeps the pins, the
-pin order and the outline of release 1.0's final DEF, so the die and core of
-section 14.1.1 and the pad positions are checked against the release and not
-only planned. The grade is built from the patched copy that release 1.1
-already makes. Its settings, its constraints and any RTL choice of its own
-sit behind a grade variable whose default is release 1.0's, so releases 1.0
-and 1.1 still rebuild to their final DEFs.
+pin order and the outline of release 1.0's final DEF, so the die, the core of
+section 14.1.1 and the pad positions are checked against the release. The
+grade is built in a patched copy of its own (``build/grade_125/tree``), made
+as release 1.1's is, with the grade variable ``GRADE=125``. The variable
+selects the period in ``constraints/func.sdc`` and turns on the grade's steps
+in the layout scripts. Its default is release 1.0's, and releases 1.0 and 1.1
+rebuild to their final DEFs (run 017).
 
-Utilization in the fixed outline is measured, not targeted. Release 1.0
-reached 56.1% (run 011), and the grade adds the cells of its own timing
-repair to that.
+The grade keeps release 1.0's floorplan, macro places and orientations, pad
+ring and grid. Its layout adds the structures of sections 19.4, 19.5, 19.7
+and 19.9, and one change to placement. The timing pass of placement keeps
+none of its own buffering, since its repair ran while cells still moved and
+left buffer trees for scan_en and the resets that spanned the die, which
+overflowed the first global route fourfold (run 013). Repair after
+placement buffers those nets from the final places.
+
+No RTL stage was added. Every path that missed at the first placement was a
+clock, reset or wire structure that the layout could mend (run 013). The
+grade's netlist has 25,914 cells by sign-off's count. Utilization in the
+fixed outline is measured, not targeted, and came to 56.1% (run 014, 839,755
+um2 of cells), as in release 1.0.
 
 The grade has no spare cells. Every register is a scan register in one of
 the 16 chains, and every cell serves the function. Spare scan flip-flops
 outside the chains would fail the chain item of the floorplan check and the
-scan shift check, and spare gates would add cells with no function. A late change on
-the grade is made as a functional ECO, as release 1.1 was.
+scan shift check, and spare gates would add cells with no function. A late
+change on the grade is made as a functional ECO, as release 1.1 was.
 
 19.3 Port budgets
 -----------------
@@ -849,42 +861,69 @@ mallee-DSF interface, section 8.
 
 The access leg, from A_CLK to the read-data register at edge 3, does not fit
 in 8.0 ns. The slow Liberty of the macro (slow_1p08V_125C) gives 7.27 to 7.58
-ns from A_CLK to A_DOUT over its whole cell_rise table, which spans A_CLK
-slews of 8 to 595 ps and loads of 0.8 to 64 fF and is the larger of rise and
-fall. The 5% late derate makes this 7.64 to 7.96 ns. The read-data register,
-sg13g2_sdfrbp_1, needs 0.32 to 0.35 ns of setup at the smallest slews of its
-table, and the clock carries 0.3 ns of uncertainty. With A_CLK and the
-register's clock at the same time and no wire between them, 8.0 ns leaves
--0.26 to -0.61 ns. Release 1.0's worst access path (bank 5, +1.357 ns in run
-011) has a buffer on A_DOUT and 0.44 ns of setup, and would read -0.64 ns at
-8.0 ns. The grade is planned for about -0.6 ns.
+ns from A_CLK to A_DOUT over its whole cell_rise table, 7.64 to 7.96 ns with
+the 5% late derate, and the read-data register, sg13g2_sdfrbp_1, needs 0.32
+to 0.35 ns of setup with 0.3 ns of clock uncertainty on top. With release
+1.0's layout steps the access leg missed by 0.68 ns (run 013).
 
-The read-data registers of each bank are therefore clocked about 0.8 ns after
-the macro's A_CLK, by a delay cell on their own clock leaf placed after the
-clock tree is built, so that the tree does not balance the delay away. The
-early derate counts 0.76 ns of it, which brings the access leg to about +0.1
-ns. The skew is paid for by the return leg and by hold, as estimated below.
+Each bank's 64 read-data registers are therefore clocked later than the
+macro's A_CLK. Once the tree is built, a script takes them off the leaves
+that the tree gave them and hangs them on a branch of their own: delay
+cells, an sg13g2_buf_8, and eight sg13g2_buf_8 leaves of eight registers in
+order along the A_DOUT pins. The buffers after the delay keep the clock-pin
+slew within limits. The branch is fed from the net that feeds the leaf of
+the bank's A_CLK, or from the nearest net above it with room under the
+fanout limit of 8. Each bank's delay is chosen from its own legs. It is the
+shortest of the steps dlygate4sd1, sd2, sd3, sd3 with sd1 and sd3 with sd2
+that brings the access leg to +0.15 ns at the tree, unless the return leg
+would fall below +0.5 ns. The steps and legs of each bank are listed below
+(run 014).
 
-.. table:: Read path at 8.0 ns with 0.8 ns of skew, estimates
+.. table:: Delayed read-data branch of each bank
 
-   ============================== ======================= ==========================================
-   Check                          Release 1.0 at 10 ns    At 8.0 ns
-                                  (run 011)
-   ============================== ======================= ==========================================
-   access, slow                   +1.357 ns, bank 5       about +0.1 ns
-   return to the crossbar, slow   +5.694 to +6.177 ns,    about +2.85 to +3.34 ns, 2.0 ns of period
-                                  worst bank 5            and 0.84 ns of late launch less
-   read-data register hold, fast  +2.463 ns               about +2.1 ns
-   ============================== ======================= ==========================================
+   ==== ============== ============== ============== ========= ==========
+   Bank Delay cells    Clock later    Clock later    Access    Return
+                       at slow (ns)   at fast (ns)   at tree   at tree
+                                                     (ns)      (ns)
+   ==== ============== ============== ============== ========= ==========
+   0    sd3 + sd2      1.130          0.466          +0.151    +2.320
+   1    sd3 + sd2      1.126          0.493          +0.147    +2.331
+   2    sd3 + sd2      0.879          0.378          +0.158    +2.658
+   3    sd3 + sd1      0.889          0.414          +0.233    +2.682
+   4    sd3 + sd2      1.012          0.416          +0.162    +2.597
+   5    sd3 + sd2      0.921          0.449          +0.149    +2.494
+   6    sd3 + sd2      0.808          0.386          +0.174    +2.759
+   7    sd3 + sd2      0.816          0.360          +0.172    +2.871
+   ==== ============== ============== ============== ========= ==========
 
-A delay of 0.8 ns at the slow corner is about 0.35 ns at the fast corner,
-since sg13g2_dlygate4sd3_1 takes 0.43 to 0.44 of its slow delay there (the
-track output paths of run 011). The fast Liberty of the macro
-(fast_1p32V_m55C) gives 2.64 to 2.80 ns from A_CLK to A_DOUT over its whole
-tables, 2.51 ns with the early derate, so the read data still arrive long
-after the capture clock delayed by 0.37 ns with its late derate. The request
-leg, whose slack falls from +7.641 ns to about +5.6 ns, needs no change. The
-return leg of each bank is watched in the read-path table.
+The delay of about 0.8 ns that was planned held for banks 2, 3, 6 and 7.
+Banks 0, 1, 4 and 5 needed up to 1.13 ns, since the tree reaches their A_CLK
+pins 0.25 ns later at the slow corner than those of the other banks and
+their access legs start 0.2 to 0.3 ns worse. At the fast corner a delay
+takes 0.41 to 0.49 of its slow value, so hold into the read-data registers
+keeps +2.07 ns. Sign-off's timing of each leg by bank is the read-path table
+of the hand-off, and its figures for run 017 are listed below, with the
+farthest bank named.
+
+.. table:: Read path by bank at 8.0 ns, sign-off parasitics (run 017)
+
+   ==== ========= ========= ========= ==============
+   Bank Request   Access    Return    Distance (mm)
+        (ns)      (ns)      (ns)
+   ==== ========= ========= ========= ==============
+   0    +5.979    +0.409    +3.315    1.874
+   1    +5.978    +0.452    +3.199    1.684
+   2    +6.029    +0.403    +3.181    1.786
+   3    +6.123    +0.540    +3.430    1.942
+   4    +6.109    +0.409    +3.267    1.512
+   5    +6.100    +0.385    +2.980    1.899
+   6    +6.048    +0.358    +2.855    1.483
+   7    +6.133    +0.488    +3.414    1.442
+   ==== ========= ========= ========= ==============
+
+The farthest bank is bank 3, 1.942 mm from its return register. The read
+pipeline's five cycles of section 6 take 40.0 ns at 8.0 ns and keep their
+edges.
 
 19.5 Track bus
 --------------
@@ -892,115 +931,162 @@ return leg of each bank is watched in the read-path table.
 At 8.0 ns the track data must reach their pins within 3.7 ns of trk_clk
 reaching its own pin (8.0 ns less 4.0 ns of output delay and 0.3 ns of
 uncertainty), and at least 0.05 ns after it for hold, a window of 3.65 ns.
-In release 1.0 the latest track data reach their pin 3.62 ns after trk_clk at
-the slow corner (trk_data[3], late data against an early clock, run 011), so
-the setup slack of +2.144 ns becomes about +0.14 ns. Hold at the fast corner,
-+0.397 ns in run 011, does not depend on the period. The lag of the data
-behind trk_clk therefore runs from about 0.45 ns at the fast corner to 3.62
-ns at the slow corner, a spread of about 3.2 ns in a window of 3.65 ns.
 
-The track output registers and the cell that forwards trk_clk to its pad are
-therefore placed on one level of the clock tree, so that their clock
-arrivals track each other over the corners, and the delay added for hold
-between each output register and its pad is kept to what the fast corner
-needs. In release 1.0 each track path carries four delay cells, 2.59 ns at
-the slow corner and 1.12 ns at the fast corner (run 011), and not all of
-that delay is needed for hold at the fast corner.
+The 17 track output registers and the trk_clk pad's c2p pin, which forwards
+the clock, are hung by script on one branch of the tree: an sg13g2_buf_8 fed
+two levels above the sinks, as the tree fed trk_strobe's leaf, or from the
+nearest net above with room, and three sg13g2_buf_8 leaves of six sinks each
+by height. Every sink sits behind the same two cells, so the clock at the
+registers and at the forwarding cell track each other over the corners. Each
+track then takes dlygate4sd3 cells only while its fast hold at the tree is
+under 0.20 ns, and its last cell is trimmed to the smallest that still
+holds. The margin allows for the placement estimate, which reads fast hold
+about 0.2 ns lower than the routed extraction. Twelve tracks took two sd3
+cells, and trk_data[6] to [9] and trk_strobe two sd3 and an sd1, against
+four sd3 on every track in release 1.0 (run 014).
+
+.. table:: Lag of the track data behind trk_clk at the pins (run 014)
+
+   ============================ ========== ========== ======== ========
+   Tracks                       Lag, slow  Lag, fast  Setup    Hold
+                                (ns)       (ns)       (ns)     (ns)
+   ============================ ========== ========== ======== ========
+   trk_data[0] to [5], [10]     3.006 to   0.425 to   +0.668   +0.375
+   to [15]                      3.032      0.433
+   trk_data[6] to [9]           3.216 to   0.521 to   +0.476   +0.471
+                                3.224      0.524
+   trk_strobe                   3.279      0.539      +0.421   +0.489
+   ============================ ========== ========== ======== ========
+
+The lag is late data against an early clock at slow and early data against
+a late clock at fast, common clock path credited. It spans 0.43 to 3.28 ns
+in the window of 0.05 to 3.70 ns.
 
 19.6 Input bus
 --------------
 
 The sender's 1.0 and 5.0 ns leave the input data stable at the pins from 3.0
-ns before each rising edge of in_clk to 1.0 ns after it. Release 1.0's worst
-in_clk setup path, from in_data[8], held +3.196 ns in run 011, which is about
-+1.2 ns at 8.0 ns. The worst input hold at the fast corner, +0.737 ns from
-in_data[1], does not change with the period.
+ns before each rising edge of in_clk to 1.0 ns after it. The capture
+registers take the data with +1.093 ns of setup at slow and +0.854 ns of hold
+at fast (run 014), against estimates of +1.2 and +0.74 ns.
 
 19.7 Reset recovery
 -------------------
 
-In release 1.0 the core reset leaves u_rst_core through a chain of buffers
-built by timing repair. Its worst recovery path, to the parity ring of track
-encoder 1, passes 27 repair buffers and held +2.98 ns in the sign-off timing
-of run 011 (+3.18 ns in the router's own extraction), which is about +1.0 to
-+1.2 ns at 8.0 ns. The grade gives each reset net a planned buffer tree from
-its synchronizer, built by script before timing repair, so that repair does
-not build the chain. The bound on rst_n of one core period becomes 8.0 ns,
-against +6.39 ns of slack at 10 ns (run 011).
+With release 1.0's layout steps at 8.0 ns, repair strung the core reset net
+from u_rst_core's mux to the parity ring of track encoder 0 as a chain of 45
+buffers, and recovery missed by 0.043 ns (run 013). The grade builds a
+buffer tree on each reset net by script after placement and before repair.
+The loads are clustered by halving along the longer side into groups of at
+most eight, a buffer goes at each group's centre (sg13g2_buf_4 at the loads,
+buf_8 above, buf_16 higher), and the buffers are clustered in turn until the
+synchronizer's bypass mux drives eight or fewer. Repair then sizes the
+buffers and adds repeaters on the longer wires.
+
+.. table:: Reset trees (run 014)
+
+   ====================== ====== ============= ============ ================
+   Net from               Loads  Planned       Buffers at   Longest chain
+                                 buffers       the end
+   ====================== ====== ============= ============ ================
+   u_rst_core.u_mux       2,309  331, 3 levels 472          22
+   u_rst_in.u_mux         597    87, 3 levels  105          13
+   u_rst_ring.u_mux       82     13, 2 levels  19           7
+   u_rst_core_hard.u_mux  24     3, 1 level    3            3
+   u_rst_in_hard.u_mux    6      none          4            4
+   ====================== ====== ============= ============ ================
+
+The longest chain is 22 buffers, against 27 in release 1.0 and 45 with its
+steps at 8.0 ns. The worst recovery slack is +2.045 ns at slow, to the
+output register of track encoder 15, and the worst removal slack +0.405 ns
+at fast (run 014). The bound on rst_n of one core period is 8.0 ns.
 
 19.8 Crossings
 --------------
 
-Each bound of one core period in section 11.4 becomes 8.0 ns, and in_stall's
-maximum delay of one in_clk period becomes 8.0 ns with it. The tightest paths
-under these bounds in release 1.0 are the scan inputs in_data[i] into the
-first register of each chain, which functional timing counts through the
-in_clk bounds together with the 5.0 ns input delay. They held +2.34 ns in
-run 011, about +0.34 ns at 8.0 ns. in_stall held +3.243 ns, about +1.24 ns
-at 8.0 ns. The sent and underrun reports come at most once in 92.16 us, so
-a ring clock would have to fall below about 11 kHz to miss one, and the
-lowest ring clock of 100 kHz still holds.
+Each bound of one core period in section 11.4 is 8.0 ns, and in_stall's
+maximum delay of one in_clk period is 8.0 ns with it. The tightest paths
+under the crossing bounds are the scan inputs in_data[i] into the first
+register of their chains, which functional timing counts behind the 5.0 ns
+input delay. The worst, in_data[0] into chain 0's first register 2.7 mm from
+its pad, holds +0.348 ns. in_stall holds +0.926 ns. The in_clk tree reaches
+its register 1.9 ns after the pad edge at the slow corner and the pad rises
+in 4.9 ns into the board's 10 pF, which the bound counts in full (run 013,
+014). The sent and underrun reports come at most once in 92.16 us, so a ring
+clock would have to fall below about 11 kHz to miss one, and the lowest ring
+clock of 100 kHz still holds.
 
 19.9 Scan
 ---------
 
-Shift and capture stay at 40 ns, and their timing is that of release 1.0
-except around the read-data skew. A scan hop from an undelayed register into
-a read-data register clocked 0.8 ns later loses 0.84 ns of hold at the slow
-corner and about 0.37 ns at the fast corner. In release 1.0 the hops into
-the read-data registers held +0.46 ns at slow and +0.16 ns at fast in shift,
-and the worst shift hold of any path +0.38 and +0.14 ns (run 011), so such a
-hop would miss by about 0.4 to 0.5 ns at slow and 0.2 to 0.25 ns at fast.
+Shift and capture stay at 40 ns. Each bank's read-data registers are one
+segment of one chain. A bank joins the band of its mean height, which takes
+64 fewer other registers, so the 16 chains keep 505 or 506 flops. The
+segment goes in whole, in either direction, where it lengthens its chain
+least, never at a chain's start or end and never right after a
+synchronizer's first stage. Stitching runs before the delayed branches are
+built, so the stitcher is given each bank as a clock branch of its own, and
+a lockup latch enters and leaves every segment. A synchronizer's first stage
+that would end its branch's run moves to the head of the run, so that no
+first stage feeds a lockup, which the crossings check forbids. The chains
+hold 155 lockups, against 141 in release 1.0.
 
-Each bank's read-data registers are therefore stitched as one segment of
-their chain, entered through a lockup latch, and the stitcher treats each
-delayed leaf as a clock branch of its own. Stitching runs before the delay
-cells are placed, so the delayed leaves are given to the stitcher and not
-found from the tree.
+The hops into the read-data registers hold +0.537 ns at slow and +0.189 ns at
+fast in shift, the worst of them now inside a segment, and every shift and
+capture path +0.383 and +0.147 ns (run 014). The hop from an undelayed
+register that was estimated to miss by 0.4 ns does not arise.
 
 19.10 Power
 -----------
 
-Power scales with the clock. The workload power of run 011, 102.48 mW for
-release 1.1 with 48.58 mW of it in the pads, gives about 128 mW at 125 MHz.
-The static drop of 3.43 mV (0.29%) becomes about 4.3 mV, 0.36% of VDD,
-against the limit of 3%. Both figures rest on the typical-only power model
-of the SRAM and are estimates. The grid, its slits and the check of grid
-current density are run again unchanged.
+Sign-off's power at 8.0 ns, from the activity of the workload run at that
+period, is 128.56 mW for the grade, of which 60.54 mW is in the pads,
+against 102.48 mW at 10 ns for release 1.1 and an estimate of about 128 mW
+(run 017). The static drop, with the supplies fed at the pads' feed points,
+is 4.43 mV on VDD and 5.25 mV on VSS, 0.44% of the supply at the worst,
+against an estimate of about 4.3 mV and the limit of 3% (36 mV). Both rest
+on the SRAM's typical-only power model and are estimates in that part. The
+grid, its slits and the project's check of grid current density are those
+of release 1.0, and the check passes on the grade's layout, with the worst
+segment at 0.44 mA/um against 1.00 on Metal1 (run 017).
 
 19.11 Paths against release 1.0
 -------------------------------
 
-The paths of the grade are listed below with release 1.0's measured slack at
-10 ns, the estimate at 8.0 ns and the plan for each.
+The paths of the grade are listed below with release 1.0's slack at 10 ns,
+the estimate made before the layout, the slack with release 1.0's layout
+steps at 8.0 ns (run 013, after the tree) and the grade's slack at the end
+of its flow (run 014, the router's extraction). Setup and recovery are at the
+slow corner, hold at the fast corner.
 
-.. table:: Paths of the 125 MHz grade, estimates at 8.0 ns
+.. table:: Paths of the 125 MHz grade
 
-   ================================ ===================== ===================== ========================================
-   Path                             Release 1.0 at 10 ns  Estimate at 8.0 ns    Plan
-                                    (run 011)
-   ================================ ===================== ===================== ========================================
-   SRAM access                      +1.357 ns, bank 5     about -0.6 ns, +0.1   read-data registers clocked about 0.8
-                                                          ns with the skew      ns after A_CLK (section 19.4)
-   read return to the crossbar      +5.694 ns, bank 5     about +3.7 ns, +2.85  watched in the read-path table
-                                                          ns with the skew
-   bank request to the macro pins   +7.641 ns, bank 5     about +5.6 ns         none
-   track bus against trk_clk        +2.144 ns,            about +0.14 ns        output registers and trk_clk on one
-                                    trk_data[3]                                 tree level, hold delay kept to what
-                                                                                the fast corner needs (section 19.5)
-   track bus hold, fast             +0.397 ns             about +0.40 ns        kept at 0 ns or more while the delay
-                                                                                is trimmed
-   input bus setup                  +3.196 ns             about +1.2 ns         none
-   input bus hold, fast             +0.737 ns             about +0.74 ns        none
-   core reset recovery              +2.98 ns through 27   about +1.0 ns         a buffer tree for each reset net,
-                                    repair buffers                              built by script before timing repair
-   bounds of one core period        +2.34 ns, scan        about +0.34 ns        bounds set to 8.0 ns
-                                    inputs
-   in_stall, one in_clk period      +3.243 ns             about +1.24 ns        none
-   worst other core path            +2.682 ns, outer      about +0.7 ns         read at the first placement, an RTL
-                                    encoder to bank                             stage only behind the grade variable
-                                    request                                     and only where placement and sizing
-                                                                                cannot close
-   scan hop into read-data register +0.46 ns slow, +0.16  about -0.4 ns slow,   one segment for each bank, entered
-                                    ns fast               -0.2 ns fast          through a lockup latch (section 19.9)
-   ================================ ===================== ===================== ========================================
+   ================================ ================ =========== ========== ==========
+   Path                             Release 1.0 at   Estimate    Release    Grade
+                                    10 ns (run 011)  at 8.0 ns   steps,     (run 014)
+                                                                 run 013
+   ================================ ================ =========== ========== ==========
+   SRAM access                      +1.357           +0.1 with   -0.684     +0.378
+                                                     the skew
+   read return to the crossbar      +5.694           +2.85       +3.894     +3.170
+   bank request to the macro pins   +7.641           +5.6        +5.947     +5.972
+   read-data register hold          +2.463           +2.1        +2.454     +2.068
+   track bus against trk_clk        +2.144           +0.14       +0.308     +0.421
+   track bus hold                   +0.397           +0.40       +0.436     +0.375
+   input bus setup                  +3.196           +1.2        +1.632     +1.093
+   input bus hold                   +0.737           +0.74       +0.621     +0.854
+   core reset recovery              +2.98            +1.0        -0.043     +2.045
+   bounds of one core period        +2.34            +0.34       -0.396     +0.348
+   in_stall, one in_clk period      +3.243           +1.24       +0.178     +0.926
+   worst other core path            +2.682           +0.7        +0.450     +1.375
+   scan hop into read register      +0.16            -0.2        +0.116     +0.189
+   ================================ ================ =========== ========== ==========
+
+Three estimates were wrong. Reset recovery missed by 1.04 ns, because repair
+at 8.0 ns built a chain of 45 buffers rather than release 1.0's 27. The
+bounds of one core period missed by 0.74 ns, because the scan input's wire
+to its chain's first register took 2.0 ns rather than 1.3. in_stall came
+1.06 ns low, because the in_clk tree was deeper than release 1.0's. The
+first two are mended by the grade's reset trees and repair, and the third
+holds without a change. Sign-off's slack of the grade is +0.326 ns of setup
+and +0.139 ns of hold over all modes and corners (run 017).

@@ -94,9 +94,9 @@ wire length at placement showed why:
    grade, timing pass with no repair      82,723      86,109      4,530,257
    ====================================== =========== =========== ===========
 
-The timing pass ran a kept repair at overflow 0.19 (``Timing-driven
-iteration at 262, virtual: false``) with a worst slack of -4.59 ns, after
-which cells went on moving, so the buffer trees that it had built for
+The timing pass ran a repair that it kept, at an overflow of 0.19 and with
+a worst slack of -4.59 ns, after which cells went on moving (the log
+excerpt is in ``tools/README.rst``), so the buffer trees that it had built for
 scan_en and the resets spanned the die. With
 ``-keep_resize_below_overflow 0`` on that pass in the grade, repair after
 placement builds those trees from the final places. The first global route

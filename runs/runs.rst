@@ -10,7 +10,8 @@ Each run that decided something is listed below, with its record beside this
 file. WNS and TNS are setup slack in ns at the slow corner, Hold is the worst
 hold slack over the corners timed, overflow counts global-route edges, DRC
 counts router violations, and area is the standard-cell area in um2 without
-fill.
+fill. Runs 013 to 017 are of the 125 MHz grade at 8.0 ns; run 017's figures
+are the grade's, and its record gives those of releases 1.0 and 1.1.
 
 .. table:: Runs
 
@@ -29,4 +30,9 @@ fill.
    010   release bars, release 1.0    fe96d36      +1.357  0     +0.140   0        0     836,614   010_release_bars.rst
    011   make signoff, 1.0 and 1.1    c81f797      +1.357  0     +0.140   0        0     837,004   011_fault_mask_eco.rst
    012   bench at 8 and 10 ns, draws  ab85702      --      --    --       --       --    --        012_bench_125.rst
+   013   placement at 8.0 ns, tree    acb2020      -0.684  -252  +0.100   1        --    782,863   013_first_placement_125.rst
+   014   GDS, grade structure         21d901c      +0.348  0     +0.147   0        0     839,755   014_clock_structure_125.rst
+   015   whole sign-off, grade        acb2020      +0.249  0     +0.143   1        0     845,494   015_first_signoff_125.rst
+   016   closure, quick sign-off      21d901c      +0.326  0     +0.139   0        0     839,755   016_closure_125.rst
+   017   make signoff, 1.0 to 2.0     7b254e1      +0.326  0     +0.139   0        0     839,755   017_release_2_0.rst
    ===== ============================ ============ ======= ===== ======== ======== ===== ========= ================================
