@@ -1,5 +1,5 @@
 #==============================================================================
-# checks.mk  Scan, reset, grid, floorplan and read-path checks
+# checks.mk  Scan, reset, grid, floorplan, read-path and document checks
 #==============================================================================
 
 include tools/tools.mk
@@ -51,6 +51,9 @@ read-path-table:
 
 checks: check-scan check-reset check-grid check-floorplan-final read-path-table
 
+doc-check:
+	$(PYTHON) checks/check_docs.py
+
 #------------------------------------------------------------------------------
 # Each check on bad inputs
 #------------------------------------------------------------------------------
@@ -59,6 +62,6 @@ test-checks:
 	@mkdir -p $(CHECKS_DIR)
 	SIM_COMMAND="$(SIM_RUN)" VERILATOR="$(VERILATOR)" $(PYTHON) -m pytest -q --basetemp=$(CHECKS_DIR)/pytest \
 	    checks/test_scan_shift.py checks/test_reset_x.py checks/test_grid_current.py checks/test_read_path_table.py \
-	    checks/test_slits.py
+	    checks/test_slits.py checks/test_check_docs.py
 
-.PHONY: check-scan check-reset check-grid check-floorplan-final read-path-table checks test-checks
+.PHONY: check-scan check-reset check-grid check-floorplan-final read-path-table checks test-checks doc-check
