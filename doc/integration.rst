@@ -493,15 +493,15 @@ same set as in section 1, from the grade's database in
    Figure                           Release 1.1, run 017  Release 2.0, run 017
    ================================ ===================== =====================
    core period                      10 ns                 8.0 ns
-   setup slack, slow corner         +1.357 ns           +0.326 ns
-   hold slack, fast corner          +0.140 ns            +0.139 ns
-   port skew                        0.166 ns        0.359 ns
-   placed cells                     37,857           37,426
-   cell area                        837,004 um2            839,755 um2
-   power at the workload            102.48 mW           128.56 mW
-   static drop                      3.43 mV (0.29 %)            5.25 mV (0.44 %)
-   read path, worst leg             +1.357 ns, bank 5            +0.358 ns, bank 6
-   DRC and LVS                      clean           clean
+   setup slack, slow corner         +1.357 ns             +0.326 ns
+   hold slack, fast corner          +0.140 ns             +0.139 ns
+   port skew                        0.166 ns              0.359 ns
+   placed cells                     37,857                37,426
+   cell area                        837,004 um2           839,755 um2
+   power at the workload            102.48 mW             128.56 mW
+   static drop                      3.43 mV (0.29 %)      5.25 mV (0.44 %)
+   read path, worst leg             +1.357 ns, bank 5     +0.358 ns, bank 6
+   DRC and LVS                      clean                 clean
    ================================ ===================== =====================
 
 The grade is not signed off either, for the same reason as in section 8: its

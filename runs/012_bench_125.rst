@@ -116,7 +116,7 @@ was read in the RTL.
    2     12, u_rst_in.first_stage never reset in_stall fell one in_clk edge caught by the rst_n run: in_stall
                                               early, and the interface did  must fall at the fourth edge out of
                                               not state the edge            every reset (interface, 6.3)
-   2     105, rd_sched byte_start never reset its value reaches only         proved to change no output of
+   2     105, rd_sched byte_start never reset its value reaches only        proved to change no output of
                                               registers held by the same    rd_sched with a track encoder
                                               reset or unchanged by it      (tests/proof_byte_start.sv)
    3     1, seq_ctrl fill_done stuck at 0     no run sent data behind a     caught by the runlength run: half

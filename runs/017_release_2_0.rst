@@ -70,19 +70,19 @@ items.
    Figure                        Release 1.0       Release 1.1       Release 2.0
    ============================= ================= ================= =================
    core period                   10 ns             10 ns             8.0 ns
-   setup slack, func slow        +1.357 ns       +1.357 ns       +0.326 ns
-   hold slack, all modes         +0.140 ns        +0.140 ns        +0.139 ns
+   setup slack, func slow        +1.357 ns         +1.357 ns         +0.326 ns
+   hold slack, all modes         +0.140 ns         +0.140 ns         +0.139 ns
    port skew                     0.166 ns          0.166 ns          0.359 ns
-   clock slew at typical         53 ps        53 ps        66 ps
-   synthesis cells               25,861         25,903         25,914
-   placed cells                  37,833       37,857       37,426
-   cell area                     836,614 um2        837,004 um2        839,755 um2
+   clock slew at typical         53 ps             53 ps             66 ps
+   synthesis cells               25,861            25,903            25,914
+   placed cells                  37,833            37,857            37,426
+   cell area                     836,614 um2       837,004 um2       839,755 um2
    utilization                   56.1 %            56.1 %            56.1 %
-   power at the workload         102.47 mW       102.48 mW       128.56 mW
-   static drop, worst rail       3.43 mV, 0.29 %        3.43 mV, 0.29 %        5.25 mV, 0.44 %
+   power at the workload         102.47 mW         102.48 mW         128.56 mW
+   static drop, worst rail       3.43 mV, 0.29 %   3.43 mV, 0.29 %   5.25 mV, 0.44 %
    mutants, all and control      27/30, 18/20      27/30, 18/20      27/30, 18/20
    lines and branches covered    99.6 %, 99.5 %    99.6 %, 99.5 %    99.6 %, 99.5 %
-   gate-level runs               24 of 24        24 of 24        24 of 24
+   gate-level runs               24 of 24          24 of 24          24 of 24
    ============================= ================= ================= =================
 
 The grade's setup slack is that of bank 6's access leg, and its hold slack
