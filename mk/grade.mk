@@ -29,6 +29,18 @@ $(addprefix grade-,$(GRADE_STAGES)): grade-%: grade-tree
 grade-check-floorplan grade-equiv-place: grade-%: grade-place
 	$(GRADE_MAKE) $*
 
+# Path classes of specification section 19.11, on the copy's build/pnr/cts.odb
+# unless PATH_TABLE_DB names another of its layouts. PATH_TABLE_EXTRACT=1 reads
+# the router's extraction of a routed layout, and PATH_TABLE_IDEAL=1 keeps the
+# clocks ideal.
+GRADE_PATH_TABLE := build/pnr/reports/path_table.txt
+
+grade-path-table: grade-cts
+	cd $(GRADE_TREE) && GRADE=$(GRADE_NAME) PATH_TABLE_FILE=$(GRADE_PATH_TABLE) \
+	    $(PNR) flow/path_table.tcl > build/pnr/path_table.log 2>&1 \
+	    || { tail -n 40 build/pnr/path_table.log; exit 1; }
+	@cat $(GRADE_TREE)/$(GRADE_PATH_TABLE)
+
 # The grade's design file and bench at 8.0 ns
 grade-function: grade-tree
 	cd $(GRADE_TREE) && $(SIGNOFF) run $(GRADE_CONFIG) --only design,bench --out $(CURDIR)/build/signoff_function_$(GRADE_NAME)
@@ -76,4 +88,4 @@ handoff: grade-handoff
 endif
 
 .PHONY: grade-tree grade-function grade-early grade-signoff grade-checks grade-handoff grade-doc-picture \
-        grade-check-floorplan grade-equiv-place $(addprefix grade-,$(GRADE_STAGES))
+        grade-check-floorplan grade-equiv-place grade-path-table $(addprefix grade-,$(GRADE_STAGES))
