@@ -1,15 +1,11 @@
 #==============================================================================
-# grade_reports.tcl  Reports of the 125 MHz grade's clock and reset structure
+# grade_reports.tcl  The 125 MHz grade's clock and reset reports
 #==============================================================================
 
-# Sourced by cts.tcl and finish.tcl in the grade, with scenes func_slow and
-# func_fast defined. Argument: the report file's stage name.
-
-# Track bus against trk_clk: the lag of each track's data behind trk_clk at
-# its pin, late data against an early clock at slow (the setup side) and
-# early data against a late clock at fast (the hold side), common clock path
-# credited. The window is 0.05 to 3.7 ns: the 4.0 ns output delay and the
-# clock uncertainties inside the 8.0 ns period.
+# Each track's lag behind trk_clk must stay within 0.05 to 3.7 ns, which is
+# what the 4.0 ns output delay and the clock uncertainties leave of the 8.0 ns
+# period. Slow reads late data against an early clock, fast the reverse, with
+# the common clock path credited.
 proc track_lag_report {handle} {
     set period [get_property [get_clocks core_clk] period]
     puts $handle [format "%-14s %10s %10s %10s %10s" port "lag slow" "lag fast" "setup" "hold"]
@@ -22,8 +18,7 @@ proc track_lag_report {handle} {
     }
 }
 
-# Reset nets from each synchronizer's mux: loads, buffers and the longest
-# chain of buffers and inverters from the mux to a load
+# Reset tree of each synchronizer
 proc reset_tree_report {handle} {
     set block [ord::get_db_block]
     puts $handle [format "%-28s %7s %8s %14s" "reset net" loads buffers "longest chain"]
@@ -75,6 +70,7 @@ proc reset_tree_report {handle} {
     }
 }
 
+# One report file per stage, once the scenes func_slow and func_fast exist
 proc grade_report {stage} {
     set handle [open $::report_dir/${stage}_grade.rpt w]
     puts $handle "# The 125 MHz grade's structure after $stage"

@@ -1,21 +1,11 @@
 #==============================================================================
-# path_table.tcl  The paths of specification section 19.11 on one database
+# path_table.tcl  Path classes of specification section 19.11
 #==============================================================================
-
-# Reads a layout database after the clock tree and prints the worst slack of
-# each path class that the specification estimates for the 125 MHz grade,
-# with its end points, at the slow corner for setup and recovery and at the
-# fast corner for hold. Functional paths are timed with the functional
-# constraints, scan paths with those of shift and of capture mode. Wires are
-# estimated from placement, or extracted where PATH_TABLE_EXTRACT is 1.
-# Clocks are propagated, or ideal where PATH_TABLE_IDEAL is 1, as before the
-# tree is built.
-#
-#   PATH_TABLE_DB=build/pnr/cts.odb PATH_TABLE_FILE=table.txt laypnr flow/path_table.tcl
 
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $thread_count
 
+# Options of make grade-path-table
 set layout_db  [setting_from_env PATH_TABLE_DB      $build_dir/cts.odb]
 set table_file [setting_from_env PATH_TABLE_FILE    $report_dir/path_table.txt]
 set extract    [setting_from_env PATH_TABLE_EXTRACT 0]
@@ -27,7 +17,14 @@ foreach corner $timing_corners {
         read_liberty -corner $corner $lib
     }
 }
+
+#------------------------------------------------------------------------------
+# Layout and constraints
+#------------------------------------------------------------------------------
+
 read_db $layout_db
+
+# PATH_TABLE_IDEAL=1 keeps the clocks ideal, as before the tree is built
 set ::clock_tree_built [expr {!$ideal}]
 read_sdc -mode func    $sdc_file
 read_sdc -mode shift   $root_dir/constraints/shift.sdc
@@ -37,6 +34,8 @@ foreach mode {func shift capture} {
         define_scene ${mode}_$corner -mode $mode -liberty $lib_files($corner)
     }
 }
+
+# Extracted or estimated wires
 source $rc_script
 if {$extract} {
     extract_parasitics -ext_model_file $rcx_rules -for_timing
@@ -44,6 +43,11 @@ if {$extract} {
     estimate_parasitics -placement
 }
 
+#------------------------------------------------------------------------------
+# Path classes
+#------------------------------------------------------------------------------
+
+# End points
 set read_registers [get_cells u_core.u_xbar.g_bank*.read_data_q*]
 set read_clocks    [get_pins -of_objects $read_registers -filter "lib_pin_name == CLK"]
 set read_data      [get_pins -of_objects $read_registers -filter "lib_pin_name == D"]
@@ -62,8 +66,7 @@ proc end_name {path which} {
     return [get_full_name $point]
 }
 
-# The worst of the paths found, over every path group, of those whose end
-# points pass the filter
+# Worst filtered path over all groups
 proc worst {filter args} {
     set best [list "" "-" "-"]
     foreach path [find_timing_paths {*}$args] {
@@ -78,7 +81,7 @@ proc worst {filter args} {
     return $best
 }
 
-# Core paths other than the read path's legs and the resets
+# Other core paths
 set other_core {{from to} {
     expr {![string match *read_data_q* $to] && ![string match *read_data_q* $from]
           && ![string match *u_sram* $from] && ![string match *u_sram* $to]
@@ -86,6 +89,7 @@ set other_core {{from to} {
 }}
 set return_registers [get_cells {u_core.u_xbar.readout_word* u_core.u_xbar.parity_return*}]
 
+# Worst path of each class
 set rows {}
 lappend rows [list "SRAM access"                  slow [worst "" -scenes func_slow -path_delay max -through $macro_outputs]]
 lappend rows [list "read return to the crossbar"  slow [worst "" -scenes func_slow -path_delay max -from $read_clocks \
@@ -112,6 +116,10 @@ lappend rows [list "shift hold"                   slow [worst "" -scenes shift_s
 lappend rows [list "shift hold"                   fast [worst "" -scenes shift_fast -path_delay min]]
 lappend rows [list "capture hold"                 slow [worst "" -scenes capture_slow -path_delay min]]
 lappend rows [list "capture hold"                 fast [worst "" -scenes capture_fast -path_delay min]]
+
+#------------------------------------------------------------------------------
+# Table
+#------------------------------------------------------------------------------
 
 set handle [open $table_file w]
 puts $handle "# Paths of specification 19.11 on $layout_db, [expr {$extract ? {extracted} : {placement estimate}}],\

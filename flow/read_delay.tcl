@@ -2,19 +2,9 @@
 # read_delay.tcl  A delayed clock leaf for each bank's read-data registers
 #==============================================================================
 
-# Sourced by cts.tcl in the 125 MHz grade, once the tree is built and the
-# clocks are propagated. The macro's access time at the slow corner does not
-# fit in 8.0 ns (specification 19.4), so each bank's read-data registers are
-# clocked later than the macro's A_CLK. The registers are found by query and
-# taken off the leaves that the tree gave them. Each bank gets a branch of
-# its own, fed from the net that feeds the leaf of the macro's A_CLK: delay
-# cells, then a buffer, then leaf buffers, each with a share of the
-# registers by position. The tree is built already, so it does not balance
-# the delay away, and the buffers after the delay keep the clock-pin slew
-# within bounds. Each bank's delay is chosen from its own measured legs: the
-# shortest step of read_delay_steps that brings the access leg to
-# read_delay_target, unless the return leg would then fall below
-# read_return_floor, in which case the step before it stands.
+#------------------------------------------------------------------------------
+# Timing of a bank
+#------------------------------------------------------------------------------
 
 proc bank_read_clock_pins {bank} {
     return [get_pins u_core.u_xbar.g_bank\[$bank\].read_data_q*/CLK]
@@ -32,9 +22,8 @@ proc path_slack {args} {
     return [get_property $path slack]
 }
 
-# Access leg (macro clock to the read-data registers) and return leg (those
-# registers to the crossbar) at the slow corner, and hold at the fast corner
-# into the registers' data pins and from their outputs
+# The access leg runs from the macro's clock to the read-data registers, and
+# the return leg from those registers to the crossbar.
 proc bank_legs {bank} {
     set outputs [get_pins -of_objects [bank_macro $bank] -filter "direction == output"]
     set readers [get_cells -of_objects [bank_read_clock_pins $bank]]
@@ -45,7 +34,7 @@ proc bank_legs {bank} {
         [path_slack -scenes func_fast -path_delay min -from $readers]]
 }
 
-# Clock arrival of the bank's registers: latest at slow, earliest at fast
+# Late and early clock arrival
 proc bank_clock_arrival {bank} {
     set slow {}
     set fast {}
@@ -55,6 +44,10 @@ proc bank_clock_arrival {bank} {
     }
     return [list [::tcl::mathfunc::max {*}$slow] [::tcl::mathfunc::min {*}$fast]]
 }
+
+#------------------------------------------------------------------------------
+# Delayed branch
+#------------------------------------------------------------------------------
 
 proc read_driver {net} {
     foreach iterm [$net getITerms] {
@@ -80,7 +73,7 @@ proc read_box_centre {iterm} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Tree buffers left without loads go, and so do their nets, up the tree
+# Emptied buffers removed up the tree
 proc read_remove_empty {nets} {
     set removed   0
     set destroyed {}
@@ -108,7 +101,9 @@ proc read_remove_empty {nets} {
     return [list $removed $destroyed]
 }
 
-# The bank's branch: returns the delay cells' names, nearest the buffer first
+# The branch goes in after the tree is built, so that the tree cannot balance
+# the delay away. Its buffers after the delay cells keep the clock pins' slew
+# within bounds.
 proc read_branch {bank} {
     set db     [ord::get_db]
     set block  [ord::get_db_block]
@@ -117,7 +112,8 @@ proc read_branch {bank} {
     set a_leaf [[read_driver $a_net] getInst]
     set source [[$a_leaf findITerm A] getNet]
 
-    # Nets that may feed the branch, read before any tree buffer goes
+    # List the nets that may feed the branch before any tree buffer goes,
+    # since the walk up the tree passes through those buffers.
     set candidates [list $source $a_net]
     set net $source
     for {set level 0} {$level < 8} {incr level} {
@@ -138,7 +134,7 @@ proc read_branch {bank} {
     }
     set sinks [lsort -integer -index 1 $sinks]
 
-    # Buffer of the branch and its delay cell, at the registers' centre
+    # Branch buffer and delay cell
     set count [llength $sinks]
     set x 0
     set y 0
@@ -163,7 +159,7 @@ proc read_branch {bank} {
         $inst setPlacementStatus PLACED
     }
 
-    # Leaf buffers, each with an equal share of the registers along the macro
+    # Leaf buffers by position
     set leaves [expr {($count + $::read_delay_fanout - 1) / $::read_delay_fanout}]
     set cells [list $root]
     for {set index 0} {$index < $leaves} {incr index} {
@@ -190,8 +186,7 @@ proc read_branch {bank} {
     }
     lassign [read_remove_empty $old_nets] removed removed_nets
 
-    # The branch is fed where the macro's leaf is fed, else from that leaf
-    # or the nearest net above that has room under the fanout limit
+    # Feed under the fanout limit
     set tap NULL
     foreach net $candidates {
         if {[lsearch -exact $removed_nets $net] >= 0} {
@@ -210,14 +205,12 @@ proc read_branch {bank} {
     return [list [list [$delay getName]] [lmap cell $cells {$cell getName}] $leaves $removed [$source getName]]
 }
 
-# The step's cells are put in place, nearest the buffer first: the chain
-# grows by a cell ahead of its last, shrinks by removal of named cells, and
-# takes the step's masters in order
+# Delay chain resized to a step
 proc read_delay_step {bank delays step} {
     set db    [ord::get_db]
     set block [ord::get_db_block]
     while {[llength $delays] > [llength $step]} {
-        # The farthest cell goes: its loads move back to the net that fed it
+        # Farthest cell removed
         set inst   [$block findInst [lindex $delays end]]
         set input  [[$inst findITerm A] getNet]
         set output [[$inst findITerm X] getNet]
@@ -246,6 +239,12 @@ proc read_delay_step {bank delays step} {
     return $delays
 }
 
+#------------------------------------------------------------------------------
+# Banks
+#------------------------------------------------------------------------------
+
+# The macro's access time at the slow corner does not fit in 8.0 ns
+# (specification 19.4), so each bank's read-data registers take a later clock.
 set read_delay_record {}
 set read_delay_cells  {}
 
@@ -255,6 +254,10 @@ for {set bank 0} {$bank < $read_delay_banks} {incr bank} {
 
     lassign [read_branch $bank] delays buffers leaves removed source
     estimate_parasitics -placement
+
+    # Take the shortest step that brings the access leg to read_delay_target.
+    # Where the return leg would then fall below read_return_floor, the step
+    # before it stands.
     set chosen ""
     foreach step $read_delay_steps {
         set delays [read_delay_step $bank $delays $step]
@@ -271,6 +274,8 @@ for {set bank 0} {$bank < $read_delay_banks} {incr bank} {
             break
         }
     }
+
+    # Record of the bank
     lassign [bank_legs $bank] after_access after_return after_access_hold after_return_hold
     lassign [bank_clock_arrival $bank] after_slow after_fast
     set record [list $bank $leaves [join [string map {sg13g2_ {}} $chosen] +] \
@@ -282,11 +287,16 @@ for {set bank 0} {$bank < $read_delay_banks} {incr bank} {
         $bank $leaves $source $removed [lindex $record 2] [lindex $record 3] [lindex $record 4] \
         $access $after_access $return $after_return]
 }
+
+# Legalized and kept from repair
 detailed_placement
 set_dont_touch [get_cells $read_delay_cells]
 estimate_parasitics -placement
 
-# Per bank, for the run records
+#------------------------------------------------------------------------------
+# Report
+#------------------------------------------------------------------------------
+
 set handle [open $report_dir/cts_read_delay.rpt w]
 puts $handle "# Each bank's read-data registers: delay chosen, clock moved, legs before and after (ns)"
 puts $handle [format "%-5s %6s %-28s %9s %9s %9s %9s %9s %9s %9s %9s" bank leaves "delay cells" \

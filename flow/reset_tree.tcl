@@ -1,20 +1,12 @@
 #==============================================================================
-# reset_tree.tcl  Buffer tree on each reset net, built before timing repair
+# reset_tree.tcl  Buffer trees on the reset nets before repair
 #==============================================================================
 
-# Sourced by place.tcl in the 125 MHz grade, after timing-driven placement and
-# before repair. Buffers that placement may have left on a reset net are
-# taken out first, and every load goes back on the net. Each reset net leaves its synchronizer's bypass mux. Its
-# loads are split by location into clusters of at most reset_tree_fanout,
-# each cluster gets a buffer at its centre, and the buffers are clustered in
-# turn until the mux drives no more than reset_tree_fanout of them. Each
-# level has a stronger buffer than the one below, since its wires are longer.
-# Repair may still size the buffers and add repeaters on long wires, but it
-# does not string the long chains that it builds on such nets unaided
-# (specification 19.7).
+#------------------------------------------------------------------------------
+# Clusters and trees
+#------------------------------------------------------------------------------
 
-# Items are {iterm x y}. Clusters of at most size, by halving along the
-# longer side, each half a whole number of clusters.
+# Clusters by halving the longer side
 proc reset_clusters {items size} {
     set count [llength $items]
     if {$count <= $size} {
@@ -41,8 +33,7 @@ proc reset_item {iterm} {
     return [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Buffers behind the net go, and their loads join the net. Returns the
-# number of buffers removed.
+# Placement's buffers taken out
 proc flatten_reset_net {net} {
     set removed 0
     set pending [list $net]
@@ -79,8 +70,9 @@ proc flatten_reset_net {net} {
     return $removed
 }
 
-# Returns {buffers levels}. masters holds the buffer of each level from the
-# loads up; the last serves every level above.
+# Each level takes a stronger buffer than the one below, since its wires are
+# longer. The list of masters runs from the loads up, and its last entry
+# serves every level above.
 proc build_reset_tree {net prefix masters size} {
     set block  [ord::get_db_block]
     set items  {}
@@ -128,13 +120,24 @@ proc build_reset_tree {net prefix masters size} {
     return [list $buffers $level]
 }
 
+#------------------------------------------------------------------------------
+# Reset nets
+#------------------------------------------------------------------------------
+
+# A tree goes on each reset net before repair, which left to itself strings
+# long chains of buffers on such nets (specification 19.7). Repair may still
+# size these buffers and add repeaters on long wires.
 set reset_trees {}
 set reset_muxes {}
+
+# Synchronizers' bypass muxes
 foreach inst [[ord::get_db_block] getInsts] {
     if {[regexp $reset_tree_pattern [$inst getName]]} {
         lappend reset_muxes $inst
     }
 }
+
+# Flattened, then rebuilt
 foreach inst $reset_muxes {
     set net [[$inst findITerm X] getNet]
     set flattened [flatten_reset_net $net]

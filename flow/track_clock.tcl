@@ -2,16 +2,6 @@
 # track_clock.tcl  One tree level for the track outputs and trk_clk
 #==============================================================================
 
-# Sourced by cts.tcl in the 125 MHz grade, once the tree is built. The track
-# data must reach their pins within 3.7 ns of trk_clk at every corner
-# (specification 19.5), so the track output registers and the cell that
-# forwards trk_clk, the trk_clk pad's c2p pin, are taken off the leaves that
-# the tree gave them and hung on a branch of their own: one buffer fed where
-# the tree fed the branch that held trk_strobe, and below it leaf buffers of
-# equal cells, each with a share of the sinks by height. Every sink then sits
-# at the same depth behind the same cells, so that the clock at the
-# registers and at the forwarding cell track each other over the corners.
-
 set block [ord::get_db_block]
 
 proc track_driver {net} {
@@ -23,7 +13,7 @@ proc track_driver {net} {
     return NULL
 }
 
-# The register behind a pad's c2p pin, through buffers and inverters
+# Register behind a pad's c2p pin
 proc track_register {net} {
     for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
         set driver [track_driver $net]
@@ -52,7 +42,13 @@ proc pad_of_port {port} {
     error "no pad on port $port"
 }
 
-# Sinks: the registers of the track outputs and the forwarding pad
+#------------------------------------------------------------------------------
+# Branch
+#------------------------------------------------------------------------------
+
+# Track data must reach their pins within 3.7 ns of trk_clk at every corner
+# (specification 19.5). Their registers and the trk_clk pad's c2p pin hang at
+# equal depth behind equal cells, so that their clocks track over the corners.
 set track_sinks {}
 foreach port $track_clock_ports {
     set register [track_register [[[pad_of_port $port] findITerm c2p] getNet]]
@@ -64,14 +60,15 @@ foreach port $track_clock_ports {
 set forward_pin [[pad_of_port trk_clk] findITerm c2p]
 lappend track_sinks $forward_pin
 
-# Where the tree fed the leaf of the last register (trk_strobe): two levels up
+# Tree net two levels above trk_strobe
 set leaf        [[track_driver [[lindex $track_sinks end-1] getNet]] getInst]
 set parent_net  [[$leaf findITerm A] getNet]
 set branch      [[track_driver $parent_net] getInst]
 set source_net  [[$branch findITerm A] getNet]
 set branch_cell [[ord::get_db] findMaster $track_clock_buffer]
 
-# Nets that may feed the branch, read before any tree buffer goes
+# List the nets that may feed the branch before any tree buffer goes, since
+# the walk up the tree passes through those buffers.
 set candidates [list $source_net $parent_net]
 set net $source_net
 for {set level 0} {$level < 8} {incr level} {
@@ -84,13 +81,13 @@ for {set level 0} {$level < 8} {incr level} {
 }
 set leaf_cell   [[ord::get_db] findMaster $track_clock_buffer]
 
-# The branch buffer
+# Branch buffer
 set root [odb::dbInst_create $block $branch_cell track_clock_branch]
 set root_net [odb::dbNet_create $block track_clock_branch_net]
 $root_net setSigType CLOCK
 [$root findITerm X] connect $root_net
 
-# Leaf buffers, each with an equal share of the sinks by height
+# Leaf buffers by height
 set old_leaves {}
 foreach iterm $track_sinks {
     lappend old_leaves [$iterm getNet]
@@ -127,7 +124,7 @@ for {set index 0} {$index < $leaves} {incr index} {
     lappend track_clock_cells $buffer
 }
 
-# The branch buffer between its leaves
+# Branch buffer between its leaves
 set x 0
 set y 0
 foreach buffer [lrange $track_clock_cells 1 end] {
@@ -137,7 +134,8 @@ foreach buffer [lrange $track_clock_cells 1 end] {
 }
 $root setLocation [expr {$x / $leaves}] [expr {$y / $leaves}]
 $root setPlacementStatus PLACED
-# Tree buffers left without loads go, and so do their nets
+
+# Emptied tree buffers removed
 set removed   0
 set destroyed {}
 foreach net [lsort -unique $old_leaves] {
@@ -162,8 +160,7 @@ foreach net [lsort -unique $old_leaves] {
     }
 }
 
-# Fed two levels above the sinks, as the tree fed trk_strobe's leaf, else
-# from the nearest net above that has room under the fanout limit
+# Feed under the fanout limit
 set tap NULL
 foreach net $candidates {
     if {[lsearch -exact $destroyed $net] >= 0} {
@@ -189,6 +186,7 @@ set source_net $tap
 puts [format "Track clock: %d sinks on %d leaves of %s below one %s, fed from %s; %d tree buffers left empty removed" \
     $count $leaves [$leaf_cell getName] [$branch_cell getName] [$source_net getName] $removed]
 
+# Legalized and kept from repair
 detailed_placement
 set track_clock_sta {}
 foreach cell $track_clock_cells {
