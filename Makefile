@@ -74,51 +74,85 @@ signoff-full: gds
 # Every result from a clean checkout: release 1.0, the fault mask ECO
 # (release 1.1) on release 1.0's routed database, and the 125 MHz grade
 # (release 2.0). The three layouts are built side by side at their pinned 8
-# threads each. The whole sign-off runs then go one at a time, since each
-# takes up to 25 GB at its peak and three at once ran out of memory, each
-# followed by the project's own checks on its layout. Each level records
-# into a copy of runs/signoff.csv as it stood at the start, and its rows are
-# merged back at the end. Every step runs even when one before it fails, and
-# make fails if any did.
-SIGNOFF_JOBS  ?= 3
-RECORD_START  := build/signoff/record_start.csv
+# threads each. The sign-off runs then overlap, each followed by the project's
+# own checks on its layout.
+
+# A run holds about 21 GB while its DRC decks run side by side, and about 12
+# GB through its last, single-threaded deck. So the next level's run starts
+# only once the one before has passed LVS, when its decks are past their peak,
+# and SIGNOFF_FREE_GB are available, which keeps a fifth of the machine free.
+# On a smaller machine the runs simply wait for each other.
+
+# Each level records into a copy of runs/signoff.csv as it stood at the start.
+# The copy is kept aside right after its run, and the rows are merged back at
+# the end. Every step runs even when one before it fails, and make fails if
+# any did.
+SIGNOFF_JOBS    ?= 3
+SIGNOFF_FREE_GB ?= 28
+SIGNOFF_AFTER   := --after lvs
+RECORD_START    := build/signoff/record_start.csv
+SIGNOFF_LEVELS  := 1.0 1.1 2.0
+LEVEL_LOG        = build/signoff/level_$(1).log
 
 signoff:
 	@mkdir -p build/signoff
+	rm -f build/signoff/record_*.csv build/signoff/level_*.log build/signoff/run_*.log build/signoff/memory.log
 	cp runs/signoff.csv $(RECORD_START)
 	@start=$$(date +%s); status=0; \
 	$(MAKE) -k -j$(SIGNOFF_JOBS) --output-sync=target gds eco-gds grade-gds || status=1; \
 	echo "make signoff: layouts after $$(( $$(date +%s) - start )) s"; \
-	$(MAKE) -k signoff-level-1.0 signoff-level-1.1 signoff-level-2.0 || status=1; \
+	$(PYTHON) runs/memory_log.py sample build/signoff/memory.log --command $(SIGNOFF) & memory=$$!; \
+	$(MAKE) -k signoff-level-1.0 > $(call LEVEL_LOG,1.0) 2>&1 & first=$$!; \
+	$(PYTHON) runs/start_gate.py --log build/signoff/run_mallee_dsf.log $(SIGNOFF_AFTER) --pid $$first \
+	    --free-gb $(SIGNOFF_FREE_GB) > $(call LEVEL_LOG,1.1) 2>&1; \
+	$(MAKE) -k signoff-level-1.1 >> $(call LEVEL_LOG,1.1) 2>&1 & second=$$!; \
+	$(PYTHON) runs/start_gate.py --log build/signoff/run_$(ECO_LEVEL).log $(SIGNOFF_AFTER) --pid $$second \
+	    --free-gb $(SIGNOFF_FREE_GB) > $(call LEVEL_LOG,2.0) 2>&1; \
+	$(MAKE) -k signoff-level-2.0 >> $(call LEVEL_LOG,2.0) 2>&1 & third=$$!; \
+	wait $$first || status=1; wait $$second || status=1; wait $$third || status=1; \
+	kill $$memory; \
+	for level in $(SIGNOFF_LEVELS); do cat build/signoff/level_$$level.log; done; \
 	$(PYTHON) runs/merge_record.py --into runs/signoff.csv --start $(RECORD_START) \
 	    --level mallee_dsf=build/signoff/record_mallee_dsf.csv=build/signoff/mallee_dsf/report.json \
-	    --level $(ECO_LEVEL)=$(ECO_TREE)/runs/signoff.csv=$(ECO_SIGNOFF)/report.json \
-	    --level $(GRADE_LEVEL)=$(GRADE_TREE)/runs/signoff.csv=$(GRADE_SIGNOFF)/report.json || status=1; \
+	    --level $(ECO_LEVEL)=build/signoff/record_$(ECO_LEVEL).csv=$(ECO_SIGNOFF)/report.json \
+	    --level $(GRADE_LEVEL)=build/signoff/record_$(GRADE_LEVEL).csv=$(GRADE_SIGNOFF)/report.json || status=1; \
+	$(PYTHON) runs/memory_log.py summary build/signoff/memory.log || status=1; \
 	echo "make signoff: $$(( $$(date +%s) - start )) s, status $$status"; \
 	exit $$status
 
 # Release 1.0, from the checkout. Its run records into runs/signoff.csv, which
 # is then kept aside and given back its start for the merge.
 signoff-level-1.0: gds
-	status=0; \
-	$(SIGNOFF) run $(CONFIG) --out build/signoff/mallee_dsf $(SIGNOFF_RECORD) || status=1; \
+	status=0; start=$$(date +%s); \
+	$(SIGNOFF) run $(CONFIG) --out build/signoff/mallee_dsf $(SIGNOFF_RECORD) > build/signoff/run_mallee_dsf.log 2>&1 || status=1; \
+	cat build/signoff/run_mallee_dsf.log; \
+	echo "sign-off of mallee_dsf: $$(( $$(date +%s) - start )) s"; \
 	cp runs/signoff.csv build/signoff/record_mallee_dsf.csv; \
+	cp $(RECORD_START) runs/signoff.csv; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status
 
 signoff-level-1.1: eco-gds
 	cp $(RECORD_START) $(ECO_TREE)/runs/signoff.csv
-	status=0; \
-	cd $(ECO_TREE) && $(SIGNOFF) run $(ECO_CONFIG) --out $(ECO_SIGNOFF) $(SIGNOFF_RECORD) || status=1; \
-	cd $(CURDIR) && $(MAKE) -k eco-checks || status=1; \
+	status=0; start=$$(date +%s); \
+	cd $(ECO_TREE) && $(SIGNOFF) run $(ECO_CONFIG) --out $(ECO_SIGNOFF) $(SIGNOFF_RECORD) \
+	    > $(CURDIR)/build/signoff/run_$(ECO_LEVEL).log 2>&1 || status=1; \
+	cd $(CURDIR) && cat build/signoff/run_$(ECO_LEVEL).log; \
+	echo "sign-off of $(ECO_LEVEL): $$(( $$(date +%s) - start )) s"; \
+	cp $(ECO_TREE)/runs/signoff.csv build/signoff/record_$(ECO_LEVEL).csv; \
+	$(MAKE) -k eco-checks || status=1; \
 	exit $$status
 
 # The grade's frozen table reads release 1.0's final DEF
 signoff-level-2.0: grade-gds $(PNR_DIR)/final.odb
 	cp $(RECORD_START) $(GRADE_TREE)/runs/signoff.csv
-	status=0; \
-	cd $(GRADE_TREE) && $(SIGNOFF) run $(GRADE_CONFIG) --out $(GRADE_SIGNOFF) $(SIGNOFF_RECORD) || status=1; \
-	cd $(CURDIR) && $(MAKE) -k grade-checks || status=1; \
+	status=0; start=$$(date +%s); \
+	cd $(GRADE_TREE) && $(SIGNOFF) run $(GRADE_CONFIG) --out $(GRADE_SIGNOFF) $(SIGNOFF_RECORD) \
+	    > $(CURDIR)/build/signoff/run_$(GRADE_LEVEL).log 2>&1 || status=1; \
+	cd $(CURDIR) && cat build/signoff/run_$(GRADE_LEVEL).log; \
+	echo "sign-off of $(GRADE_LEVEL): $$(( $$(date +%s) - start )) s"; \
+	cp $(GRADE_TREE)/runs/signoff.csv build/signoff/record_$(GRADE_LEVEL).csv; \
+	$(MAKE) -k grade-checks || status=1; \
 	exit $$status
 
 .PHONY: signoff-level-1.0 signoff-level-1.1 signoff-level-2.0
@@ -134,7 +168,7 @@ signoff-release:
 # The targets are independent but for their own prerequisites, so they run
 # side by side; the layouts keep their pinned thread counts
 CI_JOBS ?= 4
-CI_TARGETS := model-test unit-tests proofs test-floorplan-check test-checks signoff-function eco-function \
+CI_TARGETS := model-test unit-tests proofs test-floorplan-check test-checks doc-check signoff-function eco-function \
               grade-function place check-floorplan equiv-place signoff-early \
               grade-check-floorplan grade-equiv-place grade-early
 
