@@ -50,7 +50,7 @@ unit-tests:
 	$(PYTHON) tests/run_units.py
 
 # Surviving mutants that change no output, each proved, and each proof seen
-# to fail with its register stuck instead
+# to fail at an output on a copy changed another way
 proofs:
 	$(PYTHON) tests/run_proofs.py
 	$(PYTHON) tests/run_proofs.py --bad
@@ -190,7 +190,7 @@ help:
 	@echo "make ci            model test, bench and mutants, flow to placement, proofs and checks"
 	@echo "make bench         every bench run in both simulators at 10 ns; bench-125 at 8 ns"
 	@echo "make unit-tests    unit tests of the track encoder, the crossbar and the readout sequence"
-	@echo "make proofs        proofs that mutants 105 and 106 change no output"
+	@echo "make proofs        proofs that mutants 20, 22, 30, 100, 105 and 106 change no output"
 	@echo "make synth         synthesis to build/synth"
 	@echo "make place         floorplan, grid, scan and placement to build/pnr"
 	@echo "make signoff       every result from a clean checkout, sign-off and own checks"

@@ -2,21 +2,30 @@
 # =============================================================================
 # run_proofs.py    Proves surviving mutants equal to the RTL at their outputs
 # =============================================================================
-"""Write a copy of one RTL module in which a register has lost its reset, as
-sign-off's mutant of that name does (the register is clocked as before and
-never cleared), and prove with SymbiYosys that the harness sees no output
-differ from the release's module, from a start of zeros, with clock, reset
-and every input free. With --bad, the register is stuck at 0 instead, and
-a bounded search must find an output or invariant that differs, which
-shows that the harness can tell. The RTL's own
-assertions are taken out of the proof, as sign-off's mutant runs take them
-out, so that only the harness's assertions are proved.
+"""Write a copy of one RTL module changed as one of sign-off's mutants
+changes it, and prove with SymbiYosys that the harness sees no output differ
+from the release's module, from a start of zeros, with clocks, resets and
+inputs free but for the harness's stated assumptions. A register that is
+never reset is clocked as before and never cleared, an expression stuck at 1
+is replaced by 1, and an inverted register bit is inverted wherever it is
+read, its hold path included, as in the netlist that sign-off mutates. Most
+proofs are by k-induction on the invariant that the harness states, those
+that carry the outer encoder's parity update twice by ABC's dprove.
+
+With --bad, each copy is changed in a way that alters its behaviour instead
+(a register or expression stuck at 0, or an inverted bit whose register
+holds its own value), the harness's invariant is taken out, and a bounded
+search must find an output that differs, which shows that the harness can
+tell. The RTL's own assertions are taken out of every run, as sign-off's
+mutant runs take them out, so that only the harness's assertions are proved.
 """
 
 import argparse
 import re
+import shutil
 import subprocess
 import sys
+from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -32,20 +41,63 @@ BUILD = ROOT / "build" / "proofs"
 
 PROOFS = {
     "byte_start": {
+        "mutant":   105,
         "module":   "rd_sched",
-        "register": "byte_start",
+        "change":   ("never reset", "byte_start"),
         "harness":  "tests/proof_byte_start.sv",
-        "top":      "proof_byte_start",
         "rtl":      ["rtl/dsf_pkg.sv", "rtl/rd_sched.sv", "rtl/trk_enc.sv", "rtl/clk_gate.sv"],
         "depth":    6,
+        "search":   24,
     },
     "read_valid": {
+        "mutant":   106,
         "module":   "outer_enc",
-        "register": "read_valid",
+        "change":   ("never reset", "read_valid"),
         "harness":  "tests/proof_read_valid.sv",
-        "top":      "proof_read_valid",
         "rtl":      ["rtl/dsf_pkg.sv", "rtl/outer_enc.sv", "rtl/bank_xbar.sv", "rtl/clk_gate.sv"],
         "depth":    8,
+        "search":   32,
+    },
+    "stage_enable": {
+        "mutant":   20,
+        "module":   "outer_enc",
+        "change":   ("stuck at 1", "word_valid | stage_a_valid"),
+        "harness":  "tests/proof_stage_enable.sv",
+        "rtl":      ["rtl/dsf_pkg.sv", "rtl/outer_enc.sv", "rtl/bank_xbar.sv", "rtl/clk_gate.sv",
+                     "rtl/fill_ctrl.sv"],
+        "engine":   "dprove",
+        "search":   40,
+        "searcher": "abc bmc3",
+    },
+    "second_stage": {
+        "mutant":   22,
+        "module":   "rst_sync",
+        "change":   ("never reset", "second_stage"),
+        "harness":  "tests/proof_second_stage.sv",
+        "rtl":      ["rtl/dsf_pkg.sv", "rtl/rst_sync.sv", "rtl/sync_2ff.sv", "rtl/ring_slave.sv", "rtl/seq_ctrl.sv"],
+        "cells":    ["sg13g2_mux2_1"],
+        "depth":    2,
+        "search":   64,
+    },
+    "ring": {
+        "mutant":   30,
+        "module":   "trk_enc",
+        "change":   ("never reset", "ring[0]"),
+        "harness":  "tests/proof_ring.sv",
+        "rtl":      ["rtl/dsf_pkg.sv", "rtl/rst_sync.sv", "rtl/rd_sched.sv", "rtl/trk_enc.sv", "rtl/clk_gate.sv"],
+        "cells":    ["sg13g2_slgcp_1", "sg13g2_mux2_1"],
+        "depth":    2,
+        "search":   40,
+    },
+    "read_pointer": {
+        "mutant":   100,
+        "module":   "in_port",
+        "change":   ("inverted", "read_pointer[3]"),
+        "harness":  "tests/proof_read_pointer.sv",
+        "rtl":      ["rtl/dsf_pkg.sv", "rtl/in_port.sv", "rtl/sync_2ff.sv", "rtl/seq_ctrl.sv", "rtl/fill_ctrl.sv"],
+        "cells":    [],
+        "depth":    2,
+        "search":   40,
     },
 }
 
@@ -53,66 +105,231 @@ PROOFS = {
 # Mutant copy
 # -----------------------------------------------------------------------------
 
-def mutant_copy(text, module, register, stuck=False):
-    """The module renamed to MODULE_mutant, with the register's assignments
-    moved out of its reset block into a clocked block of their own."""
-    reset_line = re.compile(rf"^\s*{register}\s*<=\s*[^;]*'[bdh]?0;\s*$|^\s*{register}\s*<=\s*'0;\s*$", re.M)
-    assign_line = re.compile(rf"^\s*{register}\s*<=\s*(.+);\s*$", re.M)
-    resets = reset_line.findall(text)
-    if len(resets) != 1:
-        raise SystemExit(f"run_proofs: {module}: {len(resets)} reset assignments of {register}")
-    text = reset_line.sub("", text, count=1)
-    assigns = assign_line.findall(text)
-    if len(assigns) != 1:
-        raise SystemExit(f"run_proofs: {module}: {len(assigns)} clocked assignments of {register}")
-    expression = "1'b0" if stuck else assigns[0]
-    text = assign_line.sub("", text, count=1)
+def one_match(pattern, text, what, module):
+    found = list(re.finditer(pattern, text, re.M))
+    if len(found) != 1:
+        raise SystemExit(f"run_proofs: {module}: {len(found)} {what}")
+    return found[0]
+
+
+def block_clock(text, position):
+    """The clock of the always_ff block that holds the given position."""
+    headers = list(re.finditer(r"always_ff\s*@\(\s*posedge\s+(\w+)", text[:position]))
+    return headers[-1].group(1)
+
+
+def declare_like(text, register, name, module):
+    """A declaration of NAME of the register's own type, after the register's."""
+    found = one_match(rf"^(\s*logic\b[^;\n]*?)\b{register}\s*;[^\n]*$", text, f"declarations of {register}", module)
+    line = f"\n{found.group(1)}{name};"
+    return text[:found.end()] + line + text[found.end():]
+
+
+def split_part(target):
+    """'ring[0]' into ('ring', '[0]'), 'byte_start' into ('byte_start', '')."""
+    found = re.fullmatch(r"(\w+)((?:\[[^\]]+\])*)", target)
+    return found.group(1), found.group(2)
+
+
+def never_reset(text, module, target, bad):
+    """The register, or one part of it, keeps its clocked assignment in a
+    block of its own on the same clock and loses its reset."""
+    register, part = split_part(target)
+    reset_line = rf"^\s*{register}\s*<=\s*(?:[^;]*'[bdh]?0|'0);\s*$"
+    assign_line = rf"^\s*{register}\s*<=\s*(.+);\s*$"
+    reset = one_match(reset_line, text, f"reset assignments of {register}", module)
+    clock = block_clock(text, reset.start())
+    without_reset = text[:reset.start()] + text[reset.end():]
+    assign = one_match(assign_line, without_reset, f"clocked assignments of {register}", module)
+    expression = assign.group(1)
+    if not part:
+        value = "1'b0" if bad else expression
+        text = without_reset[:assign.start()] + without_reset[assign.end():]
+        block = f"  always_ff @(posedge {clock}) begin\n    {register} <= {value};\n  end\n"
+        return text, block
+
+    # The rest of the register is stored as before, under another name
+    stored = f"{register}_stored"
+    free = f"{register}_free"
+    following = f"{register}_next"
+    text = re.sub(rf"^(\s*){register}(\s*<=)", rf"\g<1>{stored}\g<2>", text, flags=re.M)
+    for name in (stored, free, following):
+        text = declare_like(text, register, name, module)
+    value = "'0" if bad else f"{following}{part}"
+    block = (f"  assign {following} = {expression};\n\n"
+             f"  always_ff @(posedge {clock}) begin\n    {free}{part} <= {value};\n  end\n\n"
+             f"  always_comb begin\n    {register} = {stored};\n    {register}{part} = {free}{part};\n  end\n")
+    return text, block
+
+
+def stuck_at_one(text, module, expression, bad):
+    """The expression replaced by a constant, 1, or 0 for the bad copy."""
+    found = one_match(re.escape(expression), text, f"uses of '{expression}'", module)
+    value = "1'b0" if bad else "1'b1"
+    return text[:found.start()] + value + text[found.end():], ""
+
+
+def inverted(text, module, target, bad):
+    """One bit of the register is inverted wherever it is read. In the
+    netlist that sign-off mutates, the register holds its value through a
+    multiplexer in front of it that reads its output, so the inverted bit
+    also flips at every clock edge without a load. The bad copy holds its
+    own stored value instead."""
+    register, part = split_part(target)
+    stored = f"{register}_stored"
+    text, count = re.subn(rf"^(\s*){register}(\s*<=)", rf"\g<1>{stored}\g<2>", text, flags=re.M)
+    if count == 0:
+        raise SystemExit(f"run_proofs: {module}: no assignments of {register}")
+    text = declare_like(text, register, stored, module)
+    if not bad:
+        first = re.search(rf"^\s*{stored}\s*<=", text, re.M)
+        header = list(re.finditer(r"^\s*always_ff\b[^\n]*\bbegin\s*$", text[:first.start()], re.M))[-1]
+        hold = f"\n    {stored} <= {register};"
+        text = text[:header.end()] + hold + text[header.end():]
+    block = (f"  always_comb begin\n    {register} = {stored};\n"
+             f"    {register}{part} = ~{stored}{part};\n  end\n")
+    return text, block
+
+
+CHANGES = {
+    "never reset":  never_reset,
+    "stuck at 1":   stuck_at_one,
+    "inverted":     inverted,
+}
+
+
+def mutant_copy(text, module, change, bad=False):
+    """The module renamed to MODULE_mutant, with the change made."""
+    kind, target = change
+    text, block = CHANGES[kind](text, module, target, bad)
     text = re.sub(rf"\bmodule\s+{module}\b", f"module {module}_mutant", text, count=1)
-    block = f"  always_ff @(posedge clk) begin\n    {register} <= {expression};\n  end\n\nendmodule"
     head, tail = text.rsplit("endmodule", 1)
-    return head + block + tail
+    if block:
+        head = head.rstrip() + "\n\n" + block + "\n"
+    return head + "endmodule" + tail
 
 # -----------------------------------------------------------------------------
 # Run
 # -----------------------------------------------------------------------------
 
-def run_proof(name, entry, bad):
-    folder = BUILD / (name + ("_bad" if bad else ""))
-    folder.mkdir(parents=True, exist_ok=True)
-    source = ROOT / f"rtl/{entry['module']}.sv"
-    (folder / "mutant.sv").write_text(mutant_copy(source.read_text(), entry["module"], entry["register"], bad))
-    (folder / "cells.sv").write_text(run_bench.CELLS["sg13g2_slgcp_1"])
-    files = [ROOT / path for path in entry["rtl"]] + [folder / "mutant.sv", folder / "cells.sv",
-                                                      ROOT / entry["harness"]]
-    names = " ".join(path.name for path in files)
-    # The stuck copy is searched for a counterexample, deeper than the proof
-    mode = f"mode bmc\ndepth {4 * entry['depth']}" if bad else f"mode prove\ndepth {entry['depth']}"
+def invariant_lines(harness):
+    """The harness's lines from its invariant's ruled title to its end."""
+    lines = harness.read_text().splitlines()
+    first = next(number for number, line in enumerate(lines, 1) if line.strip() == "// Invariant")
+    return range(first, len(lines) + 1)
+
+
+# The model as SymbiYosys builds it for its AIGER engines, clocks turned into
+# the solver's steps
+MODEL = """memory_nordff
+clk2fflogic
+opt_clean
+formalff -setundef -clk2ff -ff2anyinit -hierarchy
+chformal -live -fair -cover -remove
+opt_clean
+setundef -undriven -anyseq
+opt -fast
+formalff -assume
+flatten
+setundef -undriven -anyseq
+setattr -unset keep
+delete -output
+opt -full
+techmap
+opt -fast
+memory_map -formal
+formalff -clk2ff -ff2anyinit
+simplemap
+dffunmap
+aigmap
+opt_clean
+write_aiger -I -B -zinit -no-startoffset ../model.aig
+"""
+
+
+def run_sby(folder, mode, engine, script, files):
     (folder / "proof.sby").write_text(
         f"[options]\n{mode}\nmulticlock on\n\n"
-        "[engines]\nsmtbmc yices\n\n"
-        f"[script]\nread_slang {names} --top {entry['top']}\nprep -top {entry['top']}\n"
-        f"chformal -remove a:src=* a:src={Path(entry['harness']).name}:* %d\nzinit -all\n\n"
+        f"[engines]\n{engine}\n\n"
+        f"[script]\n{script}\n"
         "[files]\n" + "\n".join(str(path) for path in files) + "\n")
     done = subprocess.run(["sby", "-f", "proof.sby"], cwd=folder, stdout=subprocess.PIPE,
                           stderr=subprocess.STDOUT, text=True)
     (folder / "proof.log").write_text(done.stdout)
     status = re.findall(r"DONE \((\w+)", done.stdout)
-    return (status[-1] if status else "ERROR"), folder / "proof.log"
+    return status[-1] if status else "ERROR"
+
+
+def run_dprove(folder, script, files):
+    """ABC's dprove on the AIGER model. It merges the registers that are
+    equal in every reachable state before its induction, which spares the
+    solver the two copies of the outer encoder's parity update."""
+    source = folder / "src"
+    shutil.rmtree(source, ignore_errors=True)
+    source.mkdir()
+    for path in files:
+        shutil.copy(path, source / path.name)
+    (folder / "model.ys").write_text(script + MODEL)
+    model = subprocess.run(["yosys", "-q", "-l", "../model.log", "-s", "../model.ys"], cwd=source,
+                           stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    if model.returncode != 0:
+        (folder / "proof.log").write_text(model.stdout)
+        return "ERROR"
+    done = subprocess.run(["yosys-abc", "-c", "read_aiger model.aig; fold; strash; dprove -v"], cwd=folder,
+                          stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    (folder / "proof.log").write_text(done.stdout)
+    if "Networks are equivalent" in done.stdout:
+        return "PASS"
+    if "Networks are NOT EQUIVALENT" in done.stdout:
+        return "FAIL"
+    return "UNKNOWN"
+
+
+def run_proof(name, entry, bad):
+    folder = BUILD / (name + ("_bad" if bad else ""))
+    folder.mkdir(parents=True, exist_ok=True)
+    source = ROOT / f"rtl/{entry['module']}.sv"
+    (folder / "mutant.sv").write_text(mutant_copy(source.read_text(), entry["module"], entry["change"], bad))
+    cells = entry.get("cells", ["sg13g2_slgcp_1"])
+    (folder / "cells.sv").write_text("".join(run_bench.CELLS[name] for name in cells))
+    harness = ROOT / entry["harness"]
+    files = [ROOT / path for path in entry["rtl"]] + [folder / "mutant.sv", folder / "cells.sv", harness]
+    names = " ".join(path.name for path in files)
+
+    # The bad copy is searched for a counterexample at the outputs alone,
+    # deeper than the proof
+    removed = f"a:src=* a:src={harness.name}:* %d"
+    if bad:
+        removed += "".join(f" a:src={harness.name}:{line}.*" for line in invariant_lines(harness))
+    script = (f"read_slang {names} --top {harness.stem}\nprep -top {harness.stem}\n"
+              f"chformal -remove {removed}\nzinit -all\n")
+    if bad:
+        engine = entry.get("searcher", "smtbmc yices")
+        status = run_sby(folder, f"mode bmc\ndepth {entry['search']}", engine, script, files)
+    elif entry.get("engine") == "dprove":
+        status = run_dprove(folder, script, files)
+    else:
+        status = run_sby(folder, f"mode prove\ndepth {entry['depth']}", "smtbmc yices", script, files)
+    return status, folder / "proof.log"
 
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__.split("\n\n")[0])
     parser.add_argument("--proofs", nargs="*", default=list(PROOFS), help="proofs to run")
-    parser.add_argument("--bad", action="store_true", help="stuck register instead: every proof must fail")
+    parser.add_argument("--bad", action="store_true", help="changes that alter behaviour instead: every proof must fail")
+    parser.add_argument("--jobs", type=int, default=4, help="proofs run side by side")
     arguments = parser.parse_args(argv)
 
+    expected = "FAIL" if arguments.bad else "PASS"
     failed = 0
-    for name in arguments.proofs:
-        status, log = run_proof(name, PROOFS[name], arguments.bad)
-        expected = "FAIL" if arguments.bad else "PASS"
-        ok = status == expected
-        failed += not ok
-        print(f"{'PASS' if ok else 'FAIL'} {name:12s} proof {status}, expected {expected}  ({log})", flush=True)
+    with ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
+        runs = {name: pool.submit(run_proof, name, PROOFS[name], arguments.bad) for name in arguments.proofs}
+        for name, run in runs.items():
+            status, log = run.result()
+            ok = status == expected
+            failed += not ok
+            print(f"{'PASS' if ok else 'FAIL'} {name:12s} mutant {PROOFS[name]['mutant']:3d}  proof {status}, "
+                  f"expected {expected}  ({log})", flush=True)
     print(f"{len(arguments.proofs) - failed} passed, {failed} failed")
     return 1 if failed else 0
 

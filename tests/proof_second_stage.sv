@@ -1,0 +1,286 @@
+// =============================================================================
+// proof_second_stage.sv    rst_sync with second_stage never reset, against the RTL
+// =============================================================================
+
+// The core's hard reset synchronizer, the release's and a copy whose second
+// register has lost its reset, each with the ring slave and seq_ctrl that it
+// resets and their own core reset synchronizer, wired as in the core with
+// test_mode at 0. The ring reset synchronizer is shared. The FIFO's and the
+// outer encoder's signals, ring_in and both clocks are free. rst_n is free
+// but for its minimum length. The copy is written by tests/run_proofs.py.
+
+module proof_second_stage
+  import dsf_pkg::*;
+(
+  input  logic        core_clk,
+  input  logic        ring_clk,
+  input  logic        rst_n,
+  input  logic        ring_in,
+  input  logic        ovf_req,
+  input  logic        fifo_empty,
+  input  logic        set_complete
+);
+
+  // ===========================================================================
+  // Reset length
+  // ===========================================================================
+
+  // The interface, section 6.1, holds rst_n low for at least eight ring_clk
+  // cycles (320 ns) with all three input clocks running, which spans 32 or
+  // more core_clk edges at either grade. The harness asks for two. The
+  // register on rst_n's rising edge samples the count from before the edge.
+  logic [1:0] reset_edges;
+  logic       release_allowed;
+
+  always_ff @(posedge core_clk or posedge rst_n) begin
+    if (rst_n) begin
+      reset_edges <= '0;
+    end else if (reset_edges != 2'd2) begin
+      reset_edges <= reset_edges + 2'd1;
+    end
+  end
+
+  always_ff @(posedge rst_n) begin
+    release_allowed <= (reset_edges == 2'd2);
+  end
+
+  always_comb
+    assume (!rst_n || release_allowed);
+
+  // ===========================================================================
+  // Ring reset
+  // ===========================================================================
+
+  logic ring_rst_n;
+
+  rst_sync u_rst_ring (
+    .clk        (ring_clk),
+    .arst_n     (rst_n),
+    .test_mode  (1'b0),
+    .test_rst_n (rst_n),
+    .rst_n_out  (ring_rst_n)
+  );
+
+  // ===========================================================================
+  // The release and the copy
+  // ===========================================================================
+
+  logic              release_hard_rst_n,  copy_hard_rst_n;
+  logic              release_rst_n,       copy_rst_n;
+  logic              release_ring_out,    copy_ring_out;
+  logic              release_fault,       copy_fault;
+  logic              release_soft_reset,  copy_soft_reset;
+  logic              release_ovf_ack,     copy_ovf_ack;
+  logic              release_start,       copy_start;
+  logic [15:0]       release_run_sets,    copy_run_sets;
+  logic              release_sent,        copy_sent;
+  logic              release_underrun,    copy_underrun;
+  logic              release_run_active,  copy_run_active;
+  logic [5:0]        release_slot_count,  copy_slot_count;
+  logic              release_fill_allow,  copy_fill_allow;
+  logic              release_fill_half,   copy_fill_half;
+  read_state_t       release_read_state,  copy_read_state;
+  logic [1:0]        release_read_row,    copy_read_row;
+  logic [5:0]        release_read_period, copy_read_period;
+  logic [3:0]        release_read_set,    copy_read_set;
+  logic              release_continue,    copy_continue;
+
+  rst_sync u_release_hard (
+    .clk        (core_clk),
+    .arst_n     (rst_n),
+    .test_mode  (1'b0),
+    .test_rst_n (rst_n),
+    .rst_n_out  (release_hard_rst_n)
+  );
+
+  rst_sync u_release_core (
+    .clk        (core_clk),
+    .arst_n     (rst_n & ~release_soft_reset),
+    .test_mode  (1'b0),
+    .test_rst_n (rst_n),
+    .rst_n_out  (release_rst_n)
+  );
+
+  ring_slave u_release_ring (
+    .ring_clk        (ring_clk),
+    .ring_rst_n      (ring_rst_n),
+    .ring_in         (ring_in),
+    .ring_out        (release_ring_out),
+    .fault           (release_fault),
+    .soft_reset      (release_soft_reset),
+    .ovf_req         (ovf_req),
+    .ovf_ack         (release_ovf_ack),
+    .core_clk        (core_clk),
+    .core_hard_rst_n (release_hard_rst_n),
+    .start_pulse     (release_start),
+    .run_sets        (release_run_sets),
+    .sent_toggle     (release_sent),
+    .underrun_toggle (release_underrun),
+    .run_active      (release_run_active),
+    .fifo_empty      (fifo_empty)
+  );
+
+  seq_ctrl u_release_seq (
+    .clk             (core_clk),
+    .rst_n           (release_rst_n),
+    .hard_rst_n      (release_hard_rst_n),
+    .start_pulse     (release_start),
+    .run_sets        (release_run_sets),
+    .run_active      (release_run_active),
+    .sent_toggle     (release_sent),
+    .underrun_toggle (release_underrun),
+    .slot_count      (release_slot_count),
+    .set_complete    (set_complete),
+    .fill_allow      (release_fill_allow),
+    .fill_half       (release_fill_half),
+    .read_state      (release_read_state),
+    .read_row        (release_read_row),
+    .read_period     (release_read_period),
+    .read_set        (release_read_set),
+    .read_continue   (release_continue)
+  );
+
+  rst_sync_mutant u_copy_hard (
+    .clk        (core_clk),
+    .arst_n     (rst_n),
+    .test_mode  (1'b0),
+    .test_rst_n (rst_n),
+    .rst_n_out  (copy_hard_rst_n)
+  );
+
+  rst_sync u_copy_core (
+    .clk        (core_clk),
+    .arst_n     (rst_n & ~copy_soft_reset),
+    .test_mode  (1'b0),
+    .test_rst_n (rst_n),
+    .rst_n_out  (copy_rst_n)
+  );
+
+  ring_slave u_copy_ring (
+    .ring_clk        (ring_clk),
+    .ring_rst_n      (ring_rst_n),
+    .ring_in         (ring_in),
+    .ring_out        (copy_ring_out),
+    .fault           (copy_fault),
+    .soft_reset      (copy_soft_reset),
+    .ovf_req         (ovf_req),
+    .ovf_ack         (copy_ovf_ack),
+    .core_clk        (core_clk),
+    .core_hard_rst_n (copy_hard_rst_n),
+    .start_pulse     (copy_start),
+    .run_sets        (copy_run_sets),
+    .sent_toggle     (copy_sent),
+    .underrun_toggle (copy_underrun),
+    .run_active      (copy_run_active),
+    .fifo_empty      (fifo_empty)
+  );
+
+  seq_ctrl u_copy_seq (
+    .clk             (core_clk),
+    .rst_n           (copy_rst_n),
+    .hard_rst_n      (copy_hard_rst_n),
+    .start_pulse     (copy_start),
+    .run_sets        (copy_run_sets),
+    .run_active      (copy_run_active),
+    .sent_toggle     (copy_sent),
+    .underrun_toggle (copy_underrun),
+    .slot_count      (copy_slot_count),
+    .set_complete    (set_complete),
+    .fill_allow      (copy_fill_allow),
+    .fill_half       (copy_fill_half),
+    .read_state      (copy_read_state),
+    .read_row        (copy_read_row),
+    .read_period     (copy_read_period),
+    .read_set        (copy_read_set),
+    .read_continue   (copy_continue)
+  );
+
+  // ===========================================================================
+  // Outputs
+  // ===========================================================================
+
+  // What leaves the ring slave and seq_ctrl for the pins and the rest of the
+  // core, the core reset included
+  always_comb begin
+    assert (release_ring_out == copy_ring_out);
+    assert (release_fault == copy_fault);
+    assert (release_ovf_ack == copy_ovf_ack);
+    assert (release_soft_reset == copy_soft_reset);
+    assert (release_rst_n == copy_rst_n);
+    assert (release_slot_count == copy_slot_count);
+    assert (release_fill_allow == copy_fill_allow);
+    assert (release_fill_half == copy_fill_half);
+    assert (release_read_state == copy_read_state);
+    assert (release_read_row == copy_read_row);
+    assert (release_read_period == copy_read_period);
+    assert (release_read_set == copy_read_set);
+    assert (release_continue == copy_continue);
+  end
+
+  // ===========================================================================
+  // Invariant
+  // ===========================================================================
+
+  // The copy's hard reset falls at the first core_clk edge in rst_n instead
+  // of at once. Until then every register that reads the hard reset's
+  // registers is itself held in reset by rst_n, through the ring reset and
+  // the core reset, and after it both sides hold the same reset values.
+  logic hard_differs;
+
+  assign hard_differs = u_release_hard.second_stage != u_copy_hard.second_stage;
+
+  always_comb begin
+    assert (!hard_differs || (!rst_n && u_copy_hard.second_stage && reset_edges != 2'd2));
+    assert (u_release_hard.first_stage == u_copy_hard.first_stage);
+    assert (!u_release_hard.second_stage || u_release_hard.first_stage);
+    assert (!u_copy_hard.second_stage || u_copy_hard.first_stage || !rst_n);
+    assert (!u_rst_ring.second_stage || u_rst_ring.first_stage);
+    assert (u_release_core.first_stage == u_copy_core.first_stage);
+    assert (u_release_core.second_stage == u_copy_core.second_stage);
+    assert (!u_release_core.second_stage || u_release_core.first_stage);
+
+    // Hard reset's registers, outside the window
+    assert (hard_differs || u_release_ring.run_active_core == u_copy_ring.run_active_core);
+    assert (hard_differs || u_release_ring.fifo_filled_core == u_copy_ring.fifo_filled_core);
+    assert (hard_differs || u_release_ring.u_start_sync.first_stage == u_copy_ring.u_start_sync.first_stage);
+    assert (hard_differs || u_release_ring.start_toggle_core == u_copy_ring.start_toggle_core);
+    assert (hard_differs || u_release_ring.start_toggle_previous == u_copy_ring.start_toggle_previous);
+    assert (hard_differs || release_start == copy_start);
+    assert (hard_differs || release_run_sets == copy_run_sets);
+    assert (hard_differs || release_sent == copy_sent);
+    assert (hard_differs || release_underrun == copy_underrun);
+
+    // Ring side
+    assert (u_release_ring.ring_sample == u_copy_ring.ring_sample);
+    assert (u_release_ring.in_frame == u_copy_ring.in_frame);
+    assert (u_release_ring.bit_index == u_copy_ring.bit_index);
+    assert (u_release_ring.write_frame == u_copy_ring.write_frame);
+    assert (u_release_ring.address == u_copy_ring.address);
+    assert (u_release_ring.data_shift == u_copy_ring.data_shift);
+    assert (u_release_ring.start_toggle == u_copy_ring.start_toggle);
+    assert (u_release_ring.run_pending == u_copy_ring.run_pending);
+    assert (u_release_ring.overflow_flag == u_copy_ring.overflow_flag);
+    assert (u_release_ring.underrun_flag == u_copy_ring.underrun_flag);
+    assert (u_release_ring.count == u_copy_ring.count);
+    assert (u_release_ring.sets == u_copy_ring.sets);
+    assert (u_release_ring.u_run_active_sync.first_stage == u_copy_ring.u_run_active_sync.first_stage);
+    assert (u_release_ring.run_active_ring == u_copy_ring.run_active_ring);
+    assert (u_release_ring.u_fifo_filled_sync.first_stage == u_copy_ring.u_fifo_filled_sync.first_stage);
+    assert (u_release_ring.fifo_filled_ring == u_copy_ring.fifo_filled_ring);
+    assert (u_release_ring.u_sent_sync.first_stage == u_copy_ring.u_sent_sync.first_stage);
+    assert (u_release_ring.sent_toggle_ring == u_copy_ring.sent_toggle_ring);
+    assert (u_release_ring.u_underrun_sync.first_stage == u_copy_ring.u_underrun_sync.first_stage);
+    assert (u_release_ring.underrun_toggle_ring == u_copy_ring.underrun_toggle_ring);
+    assert (u_release_ring.u_ovf_req_sync.first_stage == u_copy_ring.u_ovf_req_sync.first_stage);
+    assert (u_release_ring.ovf_req_ring == u_copy_ring.ovf_req_ring);
+    assert (u_release_ring.sent_toggle_previous == u_copy_ring.sent_toggle_previous);
+    assert (u_release_ring.underrun_toggle_previous == u_copy_ring.underrun_toggle_previous);
+
+    // Core side
+    assert (u_release_seq.held_sets == u_copy_seq.held_sets);
+    assert (u_release_seq.fill_count == u_copy_seq.fill_count);
+    assert (u_release_seq.read_count == u_copy_seq.read_count);
+    assert (release_run_active == copy_run_active);
+  end
+
+endmodule
