@@ -54,14 +54,14 @@ def test_text_in_column_margin_fails(document):
     document.write_text(GOOD.replace("3.43 mV       5.25 mV", "3.43 mV    5.25 mV"))
     code, output = run_check(document)
     assert code == 1 and "FAIL documents: 2 messages" in output
-    assert f"{document}:10: ERROR Malformed table. Text in column margin" in output
+    assert f"{document.name}:10: ERROR Malformed table. Text in column margin" in output
 
 
 def test_block_quote_without_blank_line_fails(document):
     document.write_text(GOOD + "\nThe runs:\n\n   passed on both netlists\nfrom three random starts.\n")
     code, output = run_check(document)
     assert code == 1 and "FAIL documents: 1 messages" in output
-    assert f"{document}:22: WARNING Block quote ends without a blank line" in output
+    assert f"{document.name}:22: WARNING Block quote ends without a blank line" in output
 
 
 def test_missing_file_fails(tmp_path):
@@ -76,7 +76,7 @@ def test_tracked_files_built_beside_the_given_one(document):
     done = subprocess.run([sys.executable, str(CHECK), str(document)],
                           stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     print(done.stdout)
-    assert done.returncode == 1 and f"{document}:10: ERROR Malformed table" in done.stdout
+    assert done.returncode == 1 and f"{document.name}:10: ERROR Malformed table" in done.stdout
     assert f"in {len(tracked) + 1} files" in done.stdout
 
 
