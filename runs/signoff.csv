@@ -29,3 +29,18 @@ mallee_dsf_fault_mask,setup_slack_ns,1.35665
 mallee_dsf_fault_mask,synth_cells,25903
 mallee_dsf_fault_mask,timed_endpoints,59913
 mallee_dsf_fault_mask,wire_length_um,3.32741e+06
+mallee_dsf_125,bench_subset_cycles,11520
+mallee_dsf_125,bench_underruns,0
+mallee_dsf_125,cell_area_um2,839755
+mallee_dsf_125,core_area_um2,5.25817e+06
+mallee_dsf_125,die_area_um2,9.324e+06
+mallee_dsf_125,excepted_endpoints,577
+mallee_dsf_125,exceptions,22
+mallee_dsf_125,hold_slack_ns,0.139473
+mallee_dsf_125,max_delays_ns,8
+mallee_dsf_125,period_ns,8
+mallee_dsf_125,power_mw,128.565
+mallee_dsf_125,setup_slack_ns,0.32619
+mallee_dsf_125,synth_cells,25914
+mallee_dsf_125,timed_endpoints,59958
+mallee_dsf_125,wire_length_um,3.30581e+06
