@@ -12,7 +12,11 @@
 
 include  = "signoff/mallee_dsf_125.limits.toml"
 design   = "design_125.json"
-patience = 4                       # the die is 9.3 mm2: the decks with the extra rules take over an hour
+# DRC is the longest check, 3,163 to 3,332 s in run 018. At patience 1 it
+# passed in 3,056 s with its longest deck at 2,761 s (run 019), so no time-out
+# was met without patience here. The base time-out is not stated, so 4 stays
+# for a machine slower in DRC.
+patience = 4
 
 [files]
 synth = "build/synth/mallee_dsf.synth.v"
