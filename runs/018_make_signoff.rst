@@ -79,6 +79,6 @@ level and ends each run.
 3. Not checked
 ==============
 
-The release bars are run 019. The hand-off views are in run 019's section 3.
+The release bars are run 019. The hand-off views are in run 019's section 2.
 The time-out that sign-off's ``patience`` setting multiplies is measured in
-run 019, section 4.
+run 019, section 3.

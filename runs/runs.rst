@@ -10,8 +10,8 @@ Each run that decided something is listed below, with its record beside this
 file. WNS and TNS are setup slack in ns at the slow corner, Hold is the worst
 hold slack over the corners timed, overflow counts global-route edges, DRC
 counts router violations, and area is the standard-cell area in um2 without
-fill. Runs 013 to 017 are of the 125 MHz grade at 8.0 ns; run 017's figures
-are the grade's, and its record gives those of releases 1.0 and 1.1.
+fill. Runs 013 to 019 are of the 125 MHz grade at 8.0 ns. The records of
+runs 017 and 018 also give the figures of releases 1.0 and 1.1.
 
 .. table:: Runs
 
@@ -35,4 +35,6 @@ are the grade's, and its record gives those of releases 1.0 and 1.1.
    015   whole sign-off, grade        acb2020      +0.249  0     +0.143   1        0     845,494   015_first_signoff_125.rst
    016   closure, quick sign-off      21d901c      +0.326  0     +0.139   0        0     839,755   016_closure_125.rst
    017   make signoff, 1.0 to 2.0     7b254e1      +0.326  0     +0.139   0        0     839,755   017_release_2_0.rst
+   018   make signoff, runs overlap   4c3a922      +0.326  0     +0.139   0        0     839,755   018_make_signoff.rst
+   019   release bars, release 2.0    4c3a922      +0.326  0     +0.139   0        0     839,755   019_release_bars_125.rst
    ===== ============================ ============ ======= ===== ======== ======== ===== ========= ================================
