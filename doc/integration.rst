@@ -475,8 +475,8 @@ made. What differs for integration is listed below.
   files without that line give the 100 MHz grade.
 - Scan. The 16 chains keep their ports and lengths of 505 or 506 flops, but
   their order is the grade's own, with 155 lockup latches, and each bank's
-  read-data registers form one segment clocked later than the bank. Test
-  patterns of release 1.0 or 1.1 do not apply.
+  read-data registers form one segment clocked later than the bank
+  (section 11.5).
 - Timing models. The read-data registers of each bank sit on a delayed
   clock branch, and the track outputs and trk_clk on one branch of their
   own, so the grade's timing models and SPEF are its own and replace those
@@ -508,3 +508,98 @@ The grade is not signed off either, for the same reason as in section 8: its
 whole run gave SIGNOFF OPEN with the top_layer item of the routing check open
 as a fault of the command, and the floorplan check's routing-layer item
 passed on the grade's routed DEF in its place.
+
+11. Known limitations
+=====================
+
+The limitations below hold for the releases handed off. Each is given with
+the figure and the run that measured it.
+
+11.1 Sign-off
+-------------
+
+No release is signed off. In run 018, a ``make signoff`` from a clean clone
+at commit 4c3a922, each of the three levels gave SIGNOFF OPEN with 28 checks
+passed and the routing check's top_layer item open, for the reason of
+section 8. The release bars gave SIGNOFF FAIL on that item alone, for
+release 1.0 in run 010 and for release 2.0 in run 019. Release 1.1 has had no
+run under the release bars. The views of sections 1, 9 and 10 are those of
+the layouts that run 018 checked.
+
+11.2 Estimates from the SRAM model
+----------------------------------
+
+The SRAMs have a typical-only power model and draw their current at the
+pins of their abstract. Every power figure that holds them, and the static
+drop, are therefore estimates. They are listed below.
+
+.. table:: Figures resting on the SRAM model
+
+   ======================== ============================ ============================
+   Figure                   Releases 1.0 and 1.1         Release 2.0
+   ======================== ============================ ============================
+   power at the workload    102.5 mW (run 008)           128.6 mW (run 017)
+   worst static drop        3.43 mV, 0.29 % (run 008)    5.25 mV, 0.44 % (run 017)
+   ======================== ============================ ============================
+
+Run 018 gave the same figures. The limit of the static drop is 36 mV on
+each rail.
+
+11.3 Nets at coupling risk
+--------------------------
+
+Sign-off reads no glitch from coupling. The router buffers reset and SRAM
+nets against it, and after the hold ECO of run 007 it still names four nets
+whose neighbours it judges able to flip them, among them the 5 um net from
+the rst_n pad to its first buffer. No sign-off check judges them.
+
+11.4 Reset chain of releases 1.0 and 1.1
+----------------------------------------
+
+In releases 1.0 and 1.1 the core reset leaves u_rst_core through a chain of
+buffers that repair built, not through a planned tree. The worst recovery
+path, to a track encoder's parity ring, passes 27 rebuffer and load_slew
+buffers and takes 5.64 ns from the synchronizer's output to the RESET_B pin
+at the slow corner, with +3.18 ns of slack, by the router's own extraction
+of the layout made in run 007 (final DEF 28367f4c). The recovery is met.
+Release 2.0 gives each reset net a planned tree instead, whose longest chain
+is 22 buffers with +2.045 ns of recovery slack (run 014, mallee-DSF
+specification, section 19.7).
+
+11.5 Scan patterns of release 2.0
+---------------------------------
+
+The 16 chains of release 2.0 keep release 1.0's ports and lengths of 505 or
+506 flops, but not its order, and hold 155 lockup latches against 141 (run
+014). Test patterns of release 1.0 or 1.1 therefore do not apply to release
+2.0. Its tester program takes the order and lengths from the chain file of
+the grade's own layout (section 6).
+
+11.6 Track hold margin of release 2.0
+-------------------------------------
+
+The grade's track outputs take delay cells at the tree until their fast hold
+reaches 0.20 ns by the placement estimate, which reads about 0.2 ns low
+against the routed extraction (run 014). Sign-off then reads +0.391 ns of
+hold on the track bus and +0.446 ns of setup (run 017), so some tracks carry
+a cell more than fast hold needs, at a cost of about 0.6 ns of setup.
+
+11.7 Memory and duration of make signoff
+----------------------------------------
+
+``make signoff`` overlaps the sign-off runs of the three levels. The run of
+each level starts once the one before has passed LVS and 28 GB are free
+(``SIGNOFF_FREE_GB``). The gate was set from one sampled run of the grade and
+has been proved only in run 018, on a machine of 15 cores and 47 GB. There
+each run peaked at 21.7 to 22.2 GB, the machine's memory in use at 34.5 GB,
+and the whole command took 8,081 s, against about 11,700 s for the runs one
+after the other. Its memory peak and duration on another machine are not
+known. A machine with less memory runs the levels one after the other, and
+one much slower in DRC than in the checks before it would overlap more DRC
+decks than run 018 did.
+
+The sign-off configuration sets ``patience`` to 4, which multiplies a
+time-out that the command does not state. At a patience of 1, DRC alone
+passed on the grade in 3,056 s, with its longest deck at 2,761 s (run 019,
+section 3), so the setting is margin for a slower machine, not a measured
+need.

@@ -489,6 +489,18 @@ driving cell.
 14. Floorplan
 =============
 
+The routed layout of release 1.0 is shown below. The eight banks stand in
+two columns, banks 0 to 3 west and 4 to 7 east of the central column, with
+the input strip at the west pads and the track column at the east pads.
+
+.. figure:: layout.png
+   :width: 480
+   :alt: routed chip of release 1.0, banks 0 to 3 west and 4 to 7 east of the central column
+
+   Release 1.0, the routed layout after the hold ECO of run 007 (final DEF
+   28367f4c), whose whole sign-off run is run 008, drawn by ``make
+   doc-picture``.
+
 14.1 Outline
 ------------
 
@@ -707,7 +719,9 @@ section 2, and to zero. The project's own scripts measure what the sign-off
 command does not: utilization, pad sides and order, macro orientation and
 halos, routing layers, the scan chains by a shift simulation, four-state
 outputs after reset, grid current density, and the table of read-path slack
-per bank with the farthest bank named.
+per bank with the farthest bank named. The chip is laid out and signed off
+as one level, so the check of flat timing across a hierarchy has nothing to
+join and is not run.
 
 18. Release 1.1: the fault mask ECO
 ===================================
@@ -749,6 +763,15 @@ on the same leaf, so no lockup is added. The sign-off configuration
 ``signoff/mallee_dsf_fault_mask.toml`` holds the same limits, a frozen table
 against the release's final DEF and the ECO's own targets (no start cell
 moved, at most 100 cells added).
+
+The ECO's sign-off runs from the patched copy, where there is no lock to
+compare, so its lock check is not applicable (runs 011 and 018). The copy's
+limits file is the checkout's, which release 1.0's run compares with the
+lock and passes. The frozen table names the one removed start cell,
+u_core.u_ring._536_, by the name that synthesis of release 1.0 gave it (run
+011). The ECO script stops unless the cell that drives the fault register is
+the OR of the two sticky bits, so a rebuild that renamed the cell would fail
+there and not pass silently.
 
 19. The 125 MHz grade
 =====================
@@ -1001,6 +1024,11 @@ steps at 8.0 ns. The worst recovery slack is +2.045 ns at slow, to the
 output register of track encoder 15, and the worst removal slack +0.405 ns
 at fast (run 014). The bound on rst_n of one core period is 8.0 ns.
 
+The trees depend on the repeaters that repair adds on their long wires. On
+trial layouts of the grade that differed only in scan order or in the trees'
+buffer sizes (runs 014 and 016), the longest reset chain ranged from 22 to 47
+buffers and the recovery slack from +0.72 to +2.10 ns. Each met.
+
 19.8 Crossings
 --------------
 
@@ -1090,3 +1118,9 @@ to its chain's first register took 2.0 ns rather than 1.3. in_stall came
 first two are mended by the grade's reset trees and repair, and the third
 holds without a change. Sign-off's slack of the grade is +0.326 ns of setup
 and +0.139 ns of hold over all modes and corners (run 017).
+
+The grade's column is made by ``make grade-path-table
+PATH_TABLE_DB=build/pnr/final.odb PATH_TABLE_EXTRACT=1``. Sign-off's reports
+give only the worst path of each path group. Where both name the same path
+they agree within 0.13 ns (runs 014 and 017), but they do not cover every
+class of the table.

@@ -135,8 +135,9 @@ was read in the RTL.
                                               during a run                  pulse in mid-run
    ===== ==================================== ============================= ===================================
 
-Sign-off's own draw keeps 20, 22, 30 and 100 alive with the reasons in the
-README. The new tests were seen to fail on a copy with each mutant in:
+Sign-off's own draw keeps 20, 22, 30 and 100 alive with the reasons in
+mallee-DSF testbench, section 4.1. The new tests were seen to fail on a copy
+with each mutant in:
 
 .. code-block:: text
 

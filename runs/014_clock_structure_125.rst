@@ -171,3 +171,6 @@ The bound of one core period is again the scan input in_data[0] into the
 SCD pin of chain 0's first register, 2.7 mm from its pad, now repaired to
 +0.348 ns. The layout reached the end of the flow with 0 router violations,
 0 antenna violations and no global-route overflow, at 56.1% utilization.
+Earlier layouts of the grade ended global routing with 1 edge over (runs
+013 and 015). They were routed in detail only as trials, and there detailed
+routing cleared the edge (run 015, 0 router violations).
