@@ -13,7 +13,7 @@ ifndef GRADE_COPY
 $(error the grade builds in its own copy: run make grade-TARGET, for example make grade-place)
 endif
 export GRADE
-CONFIG  := signoff/mallee_dsf_$(GRADE).toml
+CONFIG  := signoff/mallee_dsf_$(GRADE)$(if $(GATING),_lp).toml
 else
 CONFIG  := signoff/mallee_dsf.toml
 endif
@@ -72,10 +72,10 @@ signoff-full: gds
 	$(SIGNOFF) run $(CONFIG) --out build/signoff/mallee_dsf
 
 # Every result from a clean checkout: release 1.0, the fault mask ECO
-# (release 1.1) on release 1.0's routed database, and the 125 MHz grade
-# (release 2.0). The three layouts are built side by side at their pinned 8
-# threads each. The sign-off runs then overlap, each followed by the project's
-# own checks on its layout.
+# (release 1.1) on release 1.0's routed database, the 125 MHz grade (release
+# 2.0) and the grade with register clock gates (release 2.1). The layouts are
+# built side by side at their pinned 8 threads each. The sign-off runs then
+# overlap, each followed by the project's own checks on its layout.
 
 # A run holds about 21 GB while its DRC decks run side by side, and about 12
 # GB through its last, single-threaded deck. So the next level's run starts
@@ -91,7 +91,9 @@ SIGNOFF_JOBS    ?= 3
 SIGNOFF_FREE_GB ?= 28
 SIGNOFF_AFTER   := --after lvs
 RECORD_START    := build/signoff/record_start.csv
-SIGNOFF_LEVELS  := 1.0 1.1 2.0
+SIGNOFF_LEVELS  := 1.0 1.1 2.0 2.1
+LP_LEVEL        := mallee_dsf_125_lp
+LP_SIGNOFF      := $(CURDIR)/build/signoff/$(LP_LEVEL)
 LEVEL_LOG        = build/signoff/level_$(1).log
 
 signoff:
@@ -99,24 +101,28 @@ signoff:
 	rm -f build/signoff/record_*.csv build/signoff/level_*.log build/signoff/run_*.log build/signoff/memory.log
 	cp runs/signoff.csv $(RECORD_START)
 	@start=$$(date +%s); status=0; \
-	$(MAKE) -k -j$(SIGNOFF_JOBS) --output-sync=target gds eco-gds grade-gds || status=1; \
+	$(MAKE) -k -j$(SIGNOFF_JOBS) --output-sync=target gds eco-gds grade-gds lp-gds || status=1; \
 	echo "make signoff: layouts after $$(( $$(date +%s) - start )) s"; \
-	$(PYTHON) runs/memory_log.py sample build/signoff/memory.log --command $(SIGNOFF) & memory=$$!; \
+	$(PYTHON) mk/memory_log.py sample build/signoff/memory.log --command $(SIGNOFF) & memory=$$!; \
 	$(MAKE) -k signoff-level-1.0 > $(call LEVEL_LOG,1.0) 2>&1 & first=$$!; \
-	$(PYTHON) runs/start_gate.py --log build/signoff/run_mallee_dsf.log $(SIGNOFF_AFTER) --pid $$first \
+	$(PYTHON) mk/start_gate.py --log build/signoff/run_mallee_dsf.log $(SIGNOFF_AFTER) --pid $$first \
 	    --free-gb $(SIGNOFF_FREE_GB) > $(call LEVEL_LOG,1.1) 2>&1; \
 	$(MAKE) -k signoff-level-1.1 >> $(call LEVEL_LOG,1.1) 2>&1 & second=$$!; \
-	$(PYTHON) runs/start_gate.py --log build/signoff/run_$(ECO_LEVEL).log $(SIGNOFF_AFTER) --pid $$second \
+	$(PYTHON) mk/start_gate.py --log build/signoff/run_$(ECO_LEVEL).log $(SIGNOFF_AFTER) --pid $$second \
 	    --free-gb $(SIGNOFF_FREE_GB) > $(call LEVEL_LOG,2.0) 2>&1; \
 	$(MAKE) -k signoff-level-2.0 >> $(call LEVEL_LOG,2.0) 2>&1 & third=$$!; \
-	wait $$first || status=1; wait $$second || status=1; wait $$third || status=1; \
+	$(PYTHON) mk/start_gate.py --log build/signoff/run_$(GRADE_LEVEL).log $(SIGNOFF_AFTER) --pid $$third \
+	    --free-gb $(SIGNOFF_FREE_GB) > $(call LEVEL_LOG,2.1) 2>&1; \
+	$(MAKE) -k signoff-level-2.1 >> $(call LEVEL_LOG,2.1) 2>&1 & fourth=$$!; \
+	wait $$first || status=1; wait $$second || status=1; wait $$third || status=1; wait $$fourth || status=1; \
 	kill $$memory; \
 	for level in $(SIGNOFF_LEVELS); do cat build/signoff/level_$$level.log; done; \
-	$(PYTHON) runs/merge_record.py --into runs/signoff.csv --start $(RECORD_START) \
+	$(PYTHON) mk/merge_record.py --into runs/signoff.csv --start $(RECORD_START) \
 	    --level mallee_dsf=build/signoff/record_mallee_dsf.csv=build/signoff/mallee_dsf/report.json \
 	    --level $(ECO_LEVEL)=build/signoff/record_$(ECO_LEVEL).csv=$(ECO_SIGNOFF)/report.json \
-	    --level $(GRADE_LEVEL)=build/signoff/record_$(GRADE_LEVEL).csv=$(GRADE_SIGNOFF)/report.json || status=1; \
-	$(PYTHON) runs/memory_log.py summary build/signoff/memory.log || status=1; \
+	    --level $(GRADE_LEVEL)=build/signoff/record_$(GRADE_LEVEL).csv=$(GRADE_SIGNOFF)/report.json \
+	    --level $(LP_LEVEL)=build/signoff/record_$(LP_LEVEL).csv=$(LP_SIGNOFF)/report.json || status=1; \
+	$(PYTHON) mk/memory_log.py summary build/signoff/memory.log || status=1; \
 	echo "make signoff: $$(( $$(date +%s) - start )) s, status $$status"; \
 	exit $$status
 
@@ -155,7 +161,20 @@ signoff-level-2.0: grade-gds $(PNR_DIR)/final.odb
 	$(MAKE) -k grade-checks || status=1; \
 	exit $$status
 
-.PHONY: signoff-level-1.0 signoff-level-1.1 signoff-level-2.0
+# Release 2.1 runs as the grade does, from its own copy
+signoff-level-2.1: $(PNR_DIR)/final.odb
+	$(MAKE) lp-gds
+	cp $(RECORD_START) build/grade_125_lp/tree/runs/signoff.csv
+	status=0; start=$$(date +%s); \
+	cd build/grade_125_lp/tree && $(SIGNOFF) run signoff/$(LP_LEVEL).toml --out $(LP_SIGNOFF) $(SIGNOFF_RECORD) \
+	    > $(CURDIR)/build/signoff/run_$(LP_LEVEL).log 2>&1 || status=1; \
+	cd $(CURDIR) && cat build/signoff/run_$(LP_LEVEL).log; \
+	echo "sign-off of $(LP_LEVEL): $$(( $$(date +%s) - start )) s"; \
+	cp build/grade_125_lp/tree/runs/signoff.csv build/signoff/record_$(LP_LEVEL).csv; \
+	$(MAKE) -k lp-checks || status=1; \
+	exit $$status
+
+.PHONY: signoff-level-1.0 signoff-level-1.1 signoff-level-2.0 signoff-level-2.1
 
 # The release bars, on the layout that make signoff built
 signoff-release:
@@ -170,7 +189,8 @@ signoff-release:
 CI_JOBS ?= 4
 CI_TARGETS := model-test unit-tests proofs test-floorplan-check test-checks doc-check signoff-function eco-function \
               grade-function place check-floorplan equiv-place signoff-early \
-              grade-check-floorplan grade-equiv-place grade-early
+              grade-check-floorplan grade-equiv-place grade-early \
+              lp-function lp-check-floorplan lp-equiv-place lp-early
 
 .PHONY: ci ci-targets
 ci:
@@ -198,6 +218,8 @@ help:
 	@echo "make pad-map       pad map and package leads into doc/pad_map.rst"
 	@echo "make eco-layout    the fault mask ECO on the release's routed database"
 	@echo "make eco-signoff   the ECO to GDS and its whole sign-off run"
+	@echo "make grade-TARGET  TARGET of the 125 MHz grade (release 2.0) in its own copy"
+	@echo "make lp-TARGET     TARGET of the grade with register clock gates (release 2.1) in its own copy"
 
 # -----------------------------------------------------------------------------
 # Placed netlist and its proof against the RTL

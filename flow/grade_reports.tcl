@@ -70,6 +70,32 @@ proc reset_tree_report {handle} {
     }
 }
 
+# Release 2.1: clock gating setup and hold of each register gate at its
+# enable pin, at slow and fast
+proc gate_check_report {handle} {
+    puts $handle [format "%-44s %10s %10s %10s %10s" gate "setup slow" "setup fast" "hold slow" "hold fast"]
+    set count 0
+    foreach pattern $::register_gate_patterns {
+        set gates [lsort [lmap cell [get_cells -quiet $pattern] {get_full_name $cell}]]
+        if {[llength $gates] == 0} {
+            error "no register clock gate matches $pattern"
+        }
+        foreach gate $gates {
+            set slacks {}
+            foreach type {max max min min} scene {func_slow func_fast func_slow func_fast} {
+                set path [lindex [find_timing_paths -scenes $scene -path_delay $type -to [get_pins $gate/GATE]] 0]
+                if {$path eq ""} {
+                    error "$gate: no $type path to its enable at $scene"
+                }
+                lappend slacks [get_property $path slack]
+            }
+            puts $handle [format "%-44s %10.3f %10.3f %10.3f %10.3f" $gate {*}$slacks]
+            incr count
+        }
+    }
+    puts $handle "register gates: $count"
+}
+
 # One report file per stage, once the scenes func_slow and func_fast exist
 proc grade_report {stage} {
     set handle [open $::report_dir/${stage}_grade.rpt w]
@@ -78,5 +104,9 @@ proc grade_report {stage} {
     track_lag_report $handle
     puts $handle ""
     reset_tree_report $handle
+    if {$::gating ne ""} {
+        puts $handle ""
+        gate_check_report $handle
+    }
     close $handle
 }

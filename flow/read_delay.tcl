@@ -90,6 +90,9 @@ proc read_remove_empty {nets} {
                 break
             }
             set inst  [$driver getInst]
+            if {[$inst findITerm A] eq "NULL"} {
+                break
+            }
             set input [[$inst findITerm A] getNet]
             odb::dbInst_destroy $inst
             odb::dbNet_destroy $net
@@ -108,6 +111,7 @@ proc read_branch {bank} {
     set db     [ord::get_db]
     set block  [ord::get_db_block]
     set macro  [$block findInst [get_full_name [bank_macro $bank]]]
+    set gate   [read_gate $bank]
     set a_net  [[$macro findITerm A_CLK] getNet]
     set a_leaf [[read_driver $a_net] getInst]
     set source [[$a_leaf findITerm A] getNet]
@@ -200,9 +204,62 @@ proc read_branch {bank} {
     if {$tap eq "NULL"} {
         error "bank $bank: no clock net near A_CLK has room for the delayed branch"
     }
-    [$delay findITerm A] connect $tap
-    set source $tap
-    return [list [list [$delay getName]] [lmap cell $cells {$cell getName}] $leaves $removed [$source getName]]
+    if {$gate eq "NULL"} {
+        [$delay findITerm A] connect $tap
+        return [list [list [$delay getName]] [lmap cell $cells {$cell getName}] $leaves $removed [$tap getName]]
+    }
+
+    # Gate at the head of the branch. The tree below it has just been
+    # emptied but for a scan lockup latch that may close the bank's chain
+    # segment; the gate takes the tap and feeds the delay cells.
+    set gate_out [$gate findITerm GCLK]
+    set gate_in  [$gate findITerm CLK]
+    set gate_net [$gate_out getNet]
+    if {$gate_net eq "NULL"} {
+        set gate_net [odb::dbNet_create $block read_gate_${bank}_net]
+        $gate_net setSigType CLOCK
+        $gate_out connect $gate_net
+    }
+    [$delay findITerm A] connect $gate_net
+
+    set feed [$gate_in getNet]
+    $gate_in disconnect
+    $gate_in connect $tap
+    lassign [read_remove_empty [list $feed]] gate_removed
+    incr removed $gate_removed
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    lappend cells $gate
+    return [list [list [$delay getName]] [lmap cell $cells {$cell getName}] $leaves $removed [$tap getName]]
+}
+
+# Release 2.1: the bank's read-data gate, found by name
+proc read_gate {bank} {
+    if {$::gating eq ""} {
+        return NULL
+    }
+    set cells [get_cells -quiet [format $::read_gate_pattern $bank]]
+    if {[llength $cells] != 1} {
+        error "bank $bank: no read-data clock gate matches [format $::read_gate_pattern $bank]"
+    }
+    return [[ord::get_db_block] findInst [get_full_name $cells]]
+}
+
+# First cell other than a buffer or delay cell behind a clock pin
+proc clock_head {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+        set driver [read_driver $net]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {[$inst findITerm A] eq "NULL" || ![regexp {_(buf|dlygate)} [[$inst getMaster] getName]]} {
+            return [$inst getName]
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
 }
 
 # Delay chain resized to a step
@@ -286,6 +343,22 @@ for {set bank 0} {$bank < $read_delay_banks} {incr bank} {
     puts [format "Read delay: bank %d, %d leaves from %s, %d tree buffers left empty removed, %s, %.3f ns later at slow, %.3f at fast; access %.3f to %.3f, return %.3f to %.3f ns" \
         $bank $leaves $source $removed [lindex $record 2] [lindex $record 3] [lindex $record 4] \
         $access $after_access $return $after_return]
+}
+
+# Release 2.1: every read-data register must have its bank's gate at the
+# head of its clock path
+if {$gating ne ""} {
+    set block [ord::get_db_block]
+    for {set bank 0} {$bank < $read_delay_banks} {incr bank} {
+        set gate [[read_gate $bank] getName]
+        foreach pin [bank_read_clock_pins $bank] {
+            set head [clock_head [$block findITerm [get_full_name $pin]]]
+            if {$head ne $gate} {
+                error "bank $bank: [get_full_name $pin] is clocked from '$head', not from $gate"
+            }
+        }
+    }
+    puts "Read delay: every read-data register has its bank's gate at the head of its clock path"
 }
 
 # Legalized and kept from repair

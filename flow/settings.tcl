@@ -21,6 +21,10 @@ set top           mallee_dsf
 # grade, whose own settings follow at the end of this file
 set grade         [setting_from_env GRADE          ""]
 
+# The gating variable: empty but in release 2.1, which adds register clock
+# gates to the grade's RTL (registers)
+set gating        [setting_from_env GATING         ""]
+
 set build_dir     [setting_from_env PNR_DIR        $root_dir/build/pnr]
 set report_dir    $build_dir/reports
 set netlist       [setting_from_env DESIGN_NETLIST $root_dir/build/synth/mallee_dsf.synth.v]
@@ -241,6 +245,13 @@ set read_delay_steps   {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate
                         {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1}}
 set read_delay_target  0.15
 set read_return_floor  0.50
+
+# Release 2.1 (GATING=registers): each bank's read-data registers behind a
+# clock gate of their own, which the delayed branch is built below
+set read_gate_pattern  {u_core.u_xbar.g_bank[%d].u_read_gate.u_icg}
+
+# Release 2.1's register gates, for the report of their enable timing
+set register_gate_patterns {*u_word_gate.u_icg *u_request_gate.u_icg *u_data_gate.u_icg *u_read_gate.u_icg}
 
 # Reset trees from each synchronizer's bypass mux, built before repair, with
 # the buffer of each level from the loads up

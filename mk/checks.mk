@@ -49,7 +49,11 @@ read-path-table:
 	    --build $(CHECKS_DIR)/read_path --output build/reports/read_path.rst --threads $(CHECK_THREADS) \
 	    --run "$(RUN_NAME)"
 
-checks: check-scan check-reset check-grid check-floorplan-final read-path-table
+# Release 2.1: the read-data gates, on the final layout
+check-read-gate:
+	$(PYTHON) checks/check_read_gate.py --def $(CHECK_DEF) --lef-dir $(CHECK_LEF_DIR)
+
+checks: check-scan check-reset check-grid check-floorplan-final read-path-table $(if $(GATING),check-read-gate)
 
 doc-check:
 	$(PYTHON) checks/check_docs.py
@@ -62,6 +66,7 @@ test-checks:
 	@mkdir -p $(CHECKS_DIR)
 	SIM_COMMAND="$(SIM_RUN)" VERILATOR="$(VERILATOR)" $(PYTHON) -m pytest -q --basetemp=$(CHECKS_DIR)/pytest \
 	    checks/test_scan_shift.py checks/test_reset_x.py checks/test_grid_current.py checks/test_read_path_table.py \
-	    checks/test_slits.py checks/test_check_docs.py
+	    checks/test_slits.py checks/test_check_docs.py checks/test_check_read_gate.py
 
-.PHONY: check-scan check-reset check-grid check-floorplan-final read-path-table checks test-checks doc-check
+.PHONY: check-scan check-reset check-grid check-floorplan-final read-path-table check-read-gate checks test-checks \
+        doc-check

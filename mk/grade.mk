@@ -8,16 +8,28 @@
 # never touched. Inside the copy, GRADE=125 selects the grade's constraints
 # (constraints/func.sdc) and layout settings (flow/settings.tcl).
 
+# The gating variable: empty for release 2.0, registers for release 2.1, whose
+# register clock gates are a second patch on the grade's copy. Release 2.1
+# builds in a copy of its own, so both grades stand side by side.
+GATING        ?=
+GATING_PATCH  := gating/clock_gating.patch
+ifneq ($(GATING),)
+export GATING
+GRADE_NAME    := 125_lp
+else
 GRADE_NAME    := 125
+endif
+
 GRADE_DIR     := build/grade_$(GRADE_NAME)
 GRADE_TREE    := $(GRADE_DIR)/tree
 GRADE_LEVEL   := mallee_dsf_$(GRADE_NAME)
 GRADE_CONFIG  := signoff/$(GRADE_LEVEL).toml
 GRADE_SIGNOFF := $(CURDIR)/build/signoff/$(GRADE_LEVEL)
-GRADE_MAKE    := $(MAKE) -C $(GRADE_TREE) GRADE=$(GRADE_NAME) GRADE_COPY=1 ECO_COPY=1
+GRADE_MAKE    := $(MAKE) -C $(GRADE_TREE) GRADE=125 GATING=$(GATING) GRADE_COPY=1 ECO_COPY=1
 
 grade-tree:
 	$(call patched_copy,$(GRADE_TREE))
+	$(if $(GATING),patch -s -p1 -d $(GRADE_TREE) < $(GATING_PATCH))
 
 # Stages of the grade, each made in the copy
 GRADE_STAGES := synth equiv floorplan pdn scan place cts route eco finish gds pnr-picture
@@ -36,14 +48,18 @@ grade-check-floorplan grade-equiv-place: grade-%: grade-place
 GRADE_PATH_TABLE := build/pnr/reports/path_table.txt
 
 grade-path-table: grade-cts
-	cd $(GRADE_TREE) && GRADE=$(GRADE_NAME) PATH_TABLE_FILE=$(GRADE_PATH_TABLE) \
+	cd $(GRADE_TREE) && GRADE=125 PATH_TABLE_FILE=$(GRADE_PATH_TABLE) \
 	    $(PNR) flow/path_table.tcl > build/pnr/path_table.log 2>&1 \
 	    || { tail -n 40 build/pnr/path_table.log; exit 1; }
 	@cat $(GRADE_TREE)/$(GRADE_PATH_TABLE)
 
-# The grade's design file and bench at 8.0 ns
+# The grade's design file and bench at 8.0 ns; release 2.1's RTL differs from
+# release 1.1's, so its coverage and mutants run as well
+comma          := ,
+GRADE_FUNCTION := design,bench$(if $(GATING),$(comma)coverage$(comma)mutants)
+
 grade-function: grade-tree
-	cd $(GRADE_TREE) && $(SIGNOFF) run $(GRADE_CONFIG) --only design,bench --out $(CURDIR)/build/signoff_function_$(GRADE_NAME)
+	cd $(GRADE_TREE) && $(SIGNOFF) run $(GRADE_CONFIG) --only $(GRADE_FUNCTION) --out $(CURDIR)/build/signoff_function_$(GRADE_NAME)
 
 # Early sign-off of the grade's placed layout
 grade-early: grade-place
@@ -61,7 +77,7 @@ grade-signoff: grade-gds
 # The README's picture of the grade, committed with this rule as its generator
 grade-doc-picture: grade-finish
 	$(GRADE_MAKE) -o build/pnr/final.odb doc-picture
-	cp $(GRADE_TREE)/doc/layout.png doc/layout_125.png
+	cp $(GRADE_TREE)/doc/layout.png doc/layout_$(GRADE_NAME).png
 
 grade-checks:
 	$(GRADE_MAKE) -k checks SIGNOFF_OUT=$(GRADE_SIGNOFF) RUN_NAME="$(RUN_NAME)"
@@ -84,8 +100,16 @@ grade-handoff: grade-gds
 
 # The copies' own hand-offs take no grade of their own
 ifndef ECO_COPY
-handoff: grade-handoff
+handoff: grade-handoff lp-handoff
 endif
+
+#------------------------------------------------------------------------------
+# Release 2.1
+#------------------------------------------------------------------------------
+
+# Every grade target of release 2.1, as make lp-TARGET
+lp-%:
+	$(MAKE) grade-$* GATING=registers
 
 .PHONY: grade-tree grade-function grade-early grade-signoff grade-checks grade-handoff grade-doc-picture \
         grade-check-floorplan grade-equiv-place grade-path-table $(addprefix grade-,$(GRADE_STAGES))

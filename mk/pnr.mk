@@ -97,9 +97,12 @@ $(PNR_DIR)/place.odb: $(PNR_DIR)/place.sha256
 	$(call pnr_run,place)
 	@cat $(PNR_REPORTS)/place_summary.rpt $(PNR_REPORTS)/place_read_path.rpt
 
+# Release 2.1: every read-data register behind its bank's gate after the tree
 $(PNR_DIR)/cts.odb: $(PNR_DIR)/cts.sha256
 	$(call pnr_run,cts)
 	@cat $(PNR_REPORTS)/cts_summary.rpt
+	$(if $(GATING),$(PYTHON) checks/check_read_gate.py --def $(PNR_DIR)/cts.def --lef-dir $(CHECK_LEF_DIR) \
+	    || { rm -f $@; exit 1; })
 
 $(PNR_DIR)/route.odb: $(PNR_DIR)/route.sha256
 	$(call pnr_run,route)

@@ -21,6 +21,13 @@ design   = "design_125.json"
 # for a machine slower in DRC.
 patience = 4
 
+# -----------------------------------------------------------------------------
+# Power goal of release 2.1 at the workload (specification 20.4)
+# -----------------------------------------------------------------------------
+[[goal]]
+figure = "power_mw"
+max    = 120.0
+
 [files]
 synth = "build/synth/mallee_dsf.synth.v"
 def   = "build/pnr/final.def"
