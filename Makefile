@@ -190,7 +190,7 @@ CI_JOBS ?= 4
 CI_TARGETS := model-test unit-tests proofs test-floorplan-check test-checks doc-check signoff-function eco-function \
               grade-function place check-floorplan equiv-place signoff-early \
               grade-check-floorplan grade-equiv-place grade-early \
-              lp-function lp-check-floorplan lp-equiv-place lp-early
+              lp-ci
 
 .PHONY: ci ci-targets
 ci:

@@ -107,9 +107,16 @@ endif
 # Release 2.1
 #------------------------------------------------------------------------------
 
-# Every grade target of release 2.1, as make lp-TARGET
+# Every grade target of release 2.1, as make lp-TARGET. Each call makes the
+# copy again, so targets that run side by side go through one call.
 lp-%:
 	$(MAKE) grade-$* GATING=registers
+
+# Release 2.1's share of CI
+lp-ci:
+	$(MAKE) GATING=registers grade-function grade-check-floorplan grade-equiv-place grade-early
+
+.PHONY: lp-ci
 
 .PHONY: grade-tree grade-function grade-early grade-signoff grade-checks grade-handoff grade-doc-picture \
         grade-check-floorplan grade-equiv-place grade-path-table $(addprefix grade-,$(GRADE_STAGES))

@@ -136,7 +136,7 @@ was read in the RTL.
    ===== ==================================== ============================= ===================================
 
 Sign-off's own draw keeps 20, 22, 30 and 100 alive with the reasons in
-mallee-DSF testbench, section 4.1. The new tests were seen to fail on a copy
+mallee-DSF specification, section 17.1. The new tests were seen to fail on a copy
 with each mutant in:
 
 .. code-block:: text
