@@ -723,6 +723,127 @@ per bank with the farthest bank named. The chip is laid out and signed off
 as one level, so the check of flat timing across a hierarchy has nothing to
 join and is not run.
 
+17.1 Surviving mutants of sign-off's draw
+-----------------------------------------
+
+Sign-off's own draw leaves mutants 20, 22 and 30 of all mutants and 100 and
+110 of the control mutants alive on all three releases, so its figures stay
+at 27/30 and 18/20 (runs 008, 011 and 018). Four of them are proved to
+change no output, each by a harness that drives the release's unit and the
+mutant's copy side by side, and 110 is caught by the readout unit test.
+Sign-off's mutant figures take the chip's bench only, so it still counts all
+five as survivors. They are listed below.
+
+.. table:: Survivors of sign-off's draw
+
+   ====== ============================================ ================================
+   Mutant Change                                       Covered by
+   ====== ============================================ ================================
+   20     the outer encoder's stage enable stuck at 1  ``tests/proof_stage_enable.sv``
+   22     the second register of u_rst_core_hard       ``tests/proof_second_stage.sv``
+          never reset
+   30     the first entry of track encoder 2's parity  ``tests/proof_ring.sv``
+          ring never reset, the second keeping its
+          clear
+   100    bit 3 of the FIFO read pointer inverted      ``tests/proof_read_pointer.sv``
+          wherever it is read
+   110    the core's own refusal of START during a run ``tests/unit_readout_tb.sv``,
+          removed                                      START pulse in mid-run
+   ====== ============================================ ================================
+
+The harness of mutant 20 holds outer_enc with its own crossbar on each side,
+fed by fill_ctrl on seq_ctrl's slot counter, with the FIFO, the fill
+permission, the readout requests, the bank words, clock and reset free.
+ABC's dprove shows that the bank requests, the readout words and loads, the
+fill grant and the set completion never differ. A stage of the copy also
+loads at a frame edge with no word in flight, which leaves its valid flag
+clear, so it differs only while it is not read. With the enable stuck at 0
+instead, a bounded search finds the bank addresses differing.
+
+The harness of mutant 22 holds both hard reset synchronizers, each with the
+ring slave and seq_ctrl that it resets and its own core reset synchronizer,
+with ring_in, the signals of the FIFO and the outer encoder, and both clocks
+free. rst_n must span two core_clk edges there, where mallee-DSF interface,
+section 6.1, asks for 32. The copy's hard reset then falls at the first
+core_clk edge of rst_n, and until then every register that reads it is held
+by the ring or core reset. A shorter rst_n makes ring_out differ, so the
+mutant is equivalent only within the interface.
+
+The harness of mutant 30 holds rd_sched and both encoders, with core_rst_n
+from the core's synchronizer out of a free reset. The synchronizer keeps
+core_rst_n low over at least one core_clk edge, which loads the cleared
+second entry into the first, and rd_sched reads no byte start until then. A
+core_rst_n driven straight from a free reset makes the track bit differ.
+
+The harness of mutant 100 holds in_port and its copy, popped by one
+fill_ctrl on seq_ctrl's slot counter, with both clocks, the three resets and
+every other input free. The pointer holds its value through a multiplexer
+that reads its own output, so the stored bit flips at every core_clk edge
+without a pop and always equals the true bit exclusive-or bit 0 of the slot
+counter. Pops come only in phase 3, where the counter is odd, so every pop
+reads the true pointer.
+
+Mutant 110 removes the core's own refusal of START during a run. The ring
+slave refuses START while CTRL.RUN is 1, and RUN covers the core's run from
+the accepted START until the core's run flag falls, so no pin shows the
+change. The readout unit test catches it with a START pulse in mid-run.
+
+``make proofs`` runs the proofs of sections 17.1 and 17.2, and each proof
+again on a copy changed to alter the behaviour, where it must fail at an
+output. It takes about 7 minutes, 5.5 of them for mutant 106.
+
+17.2 Surviving mutants of further draws
+---------------------------------------
+
+Two more draws were run on the patched copy of release 1.1 (``--seed 2`` and
+``--seed 3``, not sign-off's draw) and answered in run 012. Their survivors
+are listed below. The numbers are those of each draw.
+
+.. table:: Survivors of the further draws
+
+   ==== ====== ======================================= ======================================
+   Draw Mutant Change                                  Covered by
+   ==== ====== ======================================= ======================================
+   2    12     u_rst_in's first synchronizer stage     the rst_n run, which counts the in_clk
+               never reset                             edges out of each reset (mallee-DSF
+                                                       interface, section 6.3)
+   2    105    rd_sched's byte_start never reset       ``tests/proof_byte_start.sv``
+   3    1      seq_ctrl's fill_done stuck at 0         the runlength run, which sends the
+                                                       next run's data right behind a run's
+                                                       last set
+   3    30     a crossbar readout hit on a wrong bank  ``tests/unit_bank_xbar_tb.sv``
+   3    106    outer_enc's read_valid never reset      ``tests/proof_read_valid.sv``
+   3    107    rd_sched fetching in every period of a  ``tests/unit_readout_tb.sv``
+               row
+   ==== ====== ======================================= ======================================
+
+Mutants 30 and 107 of the third draw only change which slots fill may use,
+which no pin shows within the freedom of the interface, so the bench still
+misses them and the unit tests catch them. Mutants 105 and 106
+change no output. ``tests/run_proofs.py`` writes each mutant's copy of its
+module and proves with SymbiYosys, by k-induction on an invariant written in
+the harness, that the unit's outputs never differ from the release's, from a
+start of zeros with clock, reset and inputs free. The harness of 105 is
+rd_sched with a track encoder. That of 106 is outer_enc with the crossbar,
+where seq_ctrl's slot counter, a fill_valid register on the same reset and
+words only in the pop phase stand for the surroundings, and a bank read may
+return any word. Each proof fails at an output with the register stuck at 0
+instead. Sign-off still counts both as survivors, since its own proof did
+not decide them in its time. The proofs and unit tests do not count in
+sign-off's mutant figures.
+
+The testbench's reference model covers the data path only, so the fault
+mask of release 1.1 needs nothing there, and the bench's own model of the
+ring follows MASK.
+
+On release 2.1's gated copy the draw caught 28 of 30 mutants and 18 of 20
+control mutants (run 020). Its survivors 21, 23, 101 and 110 are the changes
+of release 1.1's survivors 20, 22, 100 and 110, in logic that the gating
+patch does not touch, so the proofs and the unit test above cover them. No
+mutant of the gating logic survived. A gate held open would change no
+output, only the power, so the bench cannot see it. Sign-off's equivalence
+of the netlist with the gated RTL and its power of the layout stand for it.
+
 18. Release 1.1: the fault mask ECO
 ===================================
 
@@ -1124,3 +1245,145 @@ PATH_TABLE_DB=build/pnr/final.odb PATH_TABLE_EXTRACT=1``. Sign-off's reports
 give only the worst path of each path group. Where both name the same path
 they agree within 0.13 ns (runs 014 and 017), but they do not cover every
 class of the table.
+
+20. Release 2.1: register clock gating
+======================================
+
+Release 2.1 is the 125 MHz grade with its core power lowered by clock gates
+on register groups that are clocked every cycle but load new values only now
+and then. It keeps release 1.1's function, the grade's clocks, port budgets
+and limits, and release 1.0's die, pad ring, pad places, pins and package
+leads. Its sign-off level is ``mallee_dsf_125_lp``. The gates are a second
+patch, ``gating/clock_gating.patch``, applied after the fault mask patch to a
+copy of its own (``make lp-TARGET``, which is ``make grade-TARGET
+GATING=registers``). With the gating variable empty, every release before it
+builds as released. The figures of this section name their run: run 020 for
+the measurement before building and the gated layout, run 021 for the whole
+sign-off.
+
+20.1 Gates and enables
+----------------------
+
+The gates are listed below. Each is an instance of the clock gate wrapper,
+with its test enable on ``scan_en`` so that shift clocks every register. The
+duty is the share of the workload's activity window in which the enable is
+true, read from the activity of sign-off's power on release 2.0 (run 020).
+
+.. table:: Register clock gates of release 2.1
+
+   ============================ ===== ========= ============================================ ============
+   Gate                         Count Registers Enable                                       Duty
+   ============================ ===== ========= ============================================ ============
+   ``g_word[w].u_word_gate``    8     64 each   write_word with the write pointer at word w  0.019 a word
+   ``g_bank[b].u_request_gate`` 8     10 each   the bank's access enable before its register 0.348
+   ``g_bank[b].u_data_gate``    8     64 each   the bank's write enable before its register  0.174
+   ``g_bank[b].u_read_gate``    8     64 each   ``read_load_enable``, the read enable one    0.174
+                                                cycle after the request register
+   ============================ ===== ========= ============================================ ============
+
+The word store's gates sit in the in_clk tree, and replace its hold
+multiplexers. The in_clk port registers stay ungated, so the input bus
+budgets and port skew are those of section 19.6. The request registers feed
+only the macro, which ignores its address while A_MEN is low and its data
+while A_WEN is low, so holding them between accesses changes nothing that the
+macro takes.
+
+The read-data register loads A_DOUT two edges after its request. A read is
+held in the request register from edge n, the macro takes it at edge n+1,
+and A_DOUT is loaded at edge n+2. ``read_load_enable`` is the request
+register's read enable registered once more, at edge n+1, on the ungated and
+undelayed clock and reset by the core reset, so the gate is open for edge
+n+2. The request register's own read enable would open the gate one edge
+early, and every parity and readout word would be read stale. Between reads
+the register keeps its last word where it used to reload the same A_DOUT,
+and its consumers select it only in the cycle after a read, so no output
+changes. The name ``read_load_enable`` lies outside the delayed-leaf pattern
+of section 19.4, so that the layout step leaves it on the undelayed clock.
+
+20.2 Layout
+-----------
+
+Release 2.1 is laid out by the grade's steps with the gates in place. The
+delayed read-data leaf of section 19.4 is built below each bank's read gate:
+the step finds the gate by name, moves its clock input to the tap beside the
+bank's A_CLK, and hangs the delay cells from its gated output. The gate's
+delay becomes part of the leaf's, and the step chooses the delay from the
+measured access and return legs as before. A scan lockup latch that closes
+the bank's chain segment stays on the gate's output. The step then stops
+unless every read-data register has its bank's gate at the head of its clock
+path, and ``checks/check_read_gate.py`` checks the same on the layout after
+the tree and on the final layout. On a layout built from the gated netlist
+with the released step, the check fails on all eight banks, with every
+read-data register clocked from the ungated tree (run 020).
+
+The stitcher treats every gate as a clock branch of its own, so the chains
+cross 78 branches and take 232 lockup latches, against 54 and 155 in release
+2.0 (run 020). The chains keep 505 or 506 registers each.
+
+Clock gating setup and hold of every gate at its enable pin is reported by
+the finish step (``build/pnr/reports/final_grade.rpt`` of the copy) and
+checked by sign-off's timing of the routed layout.
+
+20.3 Power before building
+--------------------------
+
+The power of each group in release 2.0 is listed below, from sign-off's
+power of release 2.0's routed layout with the workload activity (run 018,
+final DEF 7f2e40fb). ``checks/power_groups.py`` computes it from the
+per-instance power, the activity, the final netlist and the Liberty files.
+Flop power is the flops' internal, switching and leakage power. The clock
+leaves are the tree cells that feed the group, a shared leaf counted by its
+share of loads. The macro pins are the SRAM's A_DIN and A_ADDR pin power that
+the group's toggles cause, from the macro's Liberty.
+
+.. table:: Power of the gating candidates in release 2.0, mW (run 018)
+
+   ============================ ===== ====== ======= ====== ==============
+   Group                        Flops Flops  Clock   Macro  Recovery
+                                             leaves  pins   (estimate)
+   ============================ ===== ====== ======= ====== ==============
+   in_port word store           512   1.952  0.729   0      2.09 to 2.55
+   bank_xbar read data          512   3.040  1.361   0      2.78
+   bank_xbar request address    80    0.584  0.145   0.022  0.37 to 0.53
+   bank_xbar request data       512   4.624  0.974   3.258  4.66 to 7.65
+   all groups                   1,616 10.200 3.208   3.280  9.91 to 13.52
+   ============================ ===== ====== ======= ====== ==============
+
+The estimate takes each flop's clock part of internal power, about 3.8 uW a
+flop, and the leaf power below each gate, scaled by the enable's duty. The
+request registers' output toggles and the macro pins they drive fall in
+proportion too, since the registers then hold between accesses. The gates
+and enable registers cost 0.12 to 0.18 mW. The chip-level estimate was 9.7
+to 13.4 mW, or 115.2 to 118.8 mW for release 2.1. The duties over the whole
+activity window are 0.77 times those over the sub data sets alone (1 in 40
+a word, 22.7% reads, 45.3% accesses), because the window holds 44,996 core
+cycles and the sub data sets 34,560.
+
+20.4 Power of release 2.1
+-------------------------
+
+The saving is measured, not summed from the groups: sign-off's power of the
+gated layout with the workload activity, against release 2.0 at the same
+activity. The figures are listed below.
+
+.. table:: Sign-off's power at the workload, mW
+
+   ============== ============= ============= ========
+   Part           Release 2.0   Release 2.1   Change
+                  (run 018)     (run 020)
+   ============== ============= ============= ========
+   total          128.56        116.96        -11.60
+   sequential     32.38         26.94         -5.43
+   clock tree     10.80         7.78          -3.02
+   macros         14.92         12.56         -2.36
+   combinational  9.94          9.14          -0.80
+   pads           60.54         60.54         0.00
+   ============== ============= ============= ========
+
+The 11.60 mW recovered lies inside the estimate of section 20.3, and the
+macros' share confirms that the request data registers' toggles at A_DIN are
+charged whether or not A_MEN is high. The project's power goal for release
+2.1 is 120.0 mW at the workload, which keeps about 3 mW of margin over the
+measurement for the typical-only SRAM model and for layout changes. It
+stands as a goal of the release's sign-off configuration. The static drop of
+the gated layout is 4.21 mV, 0.35% of the supply (run 020).
