@@ -12,7 +12,8 @@ concrete cases through it, recomputed its budgets, and reported only the
 faults that they could show with a failing case. A second reading of the same
 kind added R12 and R13, and the project's own runs found R14 to R17 once
 the RTL was written. A later reading of the plan's section on the 125 MHz
-grade added R18 to R21. The findings are listed below with the fix and the
+grade added R18 to R21, and a reading of its section on register clock
+gating added R22 to R24. The findings are listed below with the fix and the
 test or run that covers each. Section numbers refer to mallee-DSF
 specification and mallee-DSF interface.
 
@@ -152,6 +153,34 @@ specification and mallee-DSF interface.
         check finds no run in which ring_clk              core period, and the bench and the     ns with unchanged figures
         lies within 1% of its period.                     patch are then held for the grade
                                                           (specification 19.1).
+
+   R22  The read-data gate's enable was the      high     The gate's enable is the read enable   the bench on the gated RTL
+        bank's registered read enable. A read             one cycle later, from a register of    and netlists at 8.0 ns
+        sits in the request register in the               its own on the ungated and undelayed   (workload bit-exact);
+        cycle before the macro takes it, so that          clock, reset by the core reset and     sign-off's equivalence on
+        enable opens the gate at the edge where           named apart from the delayed-leaf      the final netlist
+        A_DOUT has not changed and closes it at           pattern (specification 20.1).
+        the edge that should load it. Every
+        parity word is read stale, and rows 40
+        to 47 and the track bytes go out wrong.
+
+   R23  The grade's delayed-leaf step moves      high     The leaf is built below the gate: the  the check after the tree,
+        every read-data clock pin onto delay              gate takes the tap, the delay cells    seen to fail on the
+        cells fed from a tap of the ungated               hang from its output, the step finds   released step; sign-off's
+        tree, which takes the registers off               the gate by name and keeps it, and a   equivalence and clock
+        their gate. The registers load every              check after the tree confirms each     gating setup and hold at
+        cycle again, the bench and the placed             register's gate (specification 20.2).  slow and fast on the routed
+        netlist's proof still pass, and only                                                     layout
+        the equivalence and the power show it.
+
+   R24  The saving was to be summed from the     low      The saving is sign-off's power of the  sign-off's power of the
+        groups' own clock and internal power.             gated layout with the workload         gated layout against
+        The request data registers load fill or           activity, against release 2.0's        release 2.0's at the same
+        parity data every cycle, and the                  128.56 mW at the same activity; the    activity
+        macro's Liberty charges its A_DIN pins            request data take the write enable
+        for those toggles whether A_MEN is high           alone (specification 20.4).
+        or not, about 2.5 mW that the sum leaves
+        out.
    ==== ======================================== ======== ====================================== ============================
 
 For R1 to R17 the covering test or run was run on the layout of the hold

@@ -603,3 +603,48 @@ time-out that the command does not state. At a patience of 1, DRC alone
 passed on the grade in 3,056 s, with its longest deck at 2,761 s (run 019,
 section 3), so the setting is margin for a slower machine, not a measured
 need.
+
+12. Release 2.1
+===============
+
+Release 2.1 is the 125 MHz grade with clock gates on the in_port word store
+and on each bank's request and read-data registers, for lower core power
+(mallee-DSF specification, section 20). Its function, clocks, port budgets,
+die, pad ring, pad places, pins and package are those of release 2.0, and
+sign-off's frozen check holds the pins, their order and the outline against
+release 1.0's final DEF. Its own pad map is checked equal to
+``doc/pad_map.rst`` when its views are made. What differs for integration is
+listed below.
+
+- Power. 116.96 mW at the workload against 128.56 mW for release 2.0, both
+  with the pads' 60.54 mW, an estimate in the SRAMs' share as in section
+  11.2 (run 020).
+- Scan. The 16 chains keep their ports and lengths, but their order is
+  release 2.1's own, with 232 lockup latches, since each gate is a clock
+  branch. Patterns of release 2.0 do not apply. Every gate has its test
+  enable on scan_en, so shift clocks every register; in capture the gates
+  follow their functional enables.
+- Timing models. The gates sit in the clock paths of 1,616 registers, so
+  release 2.1's timing models and SPEF replace release 2.0's in any
+  top-level analysis.
+
+``make handoff`` writes release 2.1's views into ``build/handoff_125_lp/``,
+the same set as in section 1, from the database in
+``build/grade_125_lp/tree/build/pnr`` and its sign-off run in
+``build/signoff/mallee_dsf_125_lp``.
+
+.. table:: Release 2.1 against release 2.0
+
+   ================================ ===================== =====================
+   Figure                           Release 2.0, run 018  Release 2.1, run 020
+   ================================ ===================== =====================
+   core period                      8.0 ns                8.0 ns
+   setup slack, slow corner         +0.326 ns             +0.232 ns
+   hold slack, fast corner          +0.139 ns             +0.139 ns
+   placed cells                     37,426                37,271
+   cell area                        839,755 um2           838,088 um2
+   power at the workload            128.56 mW             116.96 mW
+   static drop                      5.25 mV (0.44 %)      4.21 mV (0.35 %)
+   ================================ ===================== =====================
+
+Release 2.1 is not signed off either, for the reason of section 8.
