@@ -1329,8 +1329,9 @@ checked by sign-off's timing of the routed layout.
 
 The power of each group in release 2.0 is listed below, from sign-off's
 power of release 2.0's routed layout with the workload activity (run 018,
-final DEF 7f2e40fb). ``checks/power_groups.py`` computes it from the
-per-instance power, the activity, the final netlist and the Liberty files.
+final DEF 7f2e40fb). ``make grade-power-groups`` (``checks/power_groups.py``)
+computes it from the per-instance power, the activity, the final netlist and
+the Liberty files.
 Flop power is the flops' internal, switching and leakage power. The clock
 leaves are the tree cells that feed the group, a shared leaf counted by its
 share of loads. The macro pins are the SRAM's A_DIN and A_ADDR pin power that

@@ -49,6 +49,12 @@ read-path-table:
 	    --build $(CHECKS_DIR)/read_path --output build/reports/read_path.rst --threads $(CHECK_THREADS) \
 	    --run "$(RUN_NAME)"
 
+# Power and enable duty of the clock gating candidates (specification 20.3)
+power-groups:
+	@mkdir -p build/reports
+	$(PYTHON) checks/power_groups.py --signoff $(SIGNOFF_OUT) --netlist $(CHECK_NETLIST) \
+	    --output build/reports/power_groups.txt
+
 # Release 2.1: the read-data gates, on the final layout
 check-read-gate:
 	$(PYTHON) checks/check_read_gate.py --def $(CHECK_DEF) --lef-dir $(CHECK_LEF_DIR)
@@ -69,4 +75,4 @@ test-checks:
 	    checks/test_slits.py checks/test_check_docs.py checks/test_check_read_gate.py
 
 .PHONY: check-scan check-reset check-grid check-floorplan-final read-path-table check-read-gate checks test-checks \
-        doc-check
+        doc-check power-groups

@@ -82,6 +82,11 @@ grade-doc-picture: grade-finish
 grade-checks:
 	$(GRADE_MAKE) -k checks SIGNOFF_OUT=$(GRADE_SIGNOFF) RUN_NAME="$(RUN_NAME)"
 
+# Power of the clock gating candidates, from the grade's whole sign-off run
+grade-power-groups: grade-tree
+	$(GRADE_MAKE) power-groups SIGNOFF_OUT=$(GRADE_SIGNOFF)
+	@cat $(GRADE_TREE)/build/reports/power_groups.txt
+
 #------------------------------------------------------------------------------
 # Hand-off views of the grade
 #------------------------------------------------------------------------------
@@ -118,5 +123,5 @@ lp-ci:
 
 .PHONY: lp-ci
 
-.PHONY: grade-tree grade-function grade-early grade-signoff grade-checks grade-handoff grade-doc-picture \
+.PHONY: grade-tree grade-function grade-early grade-signoff grade-checks grade-handoff grade-doc-picture grade-power-groups \
         grade-check-floorplan grade-equiv-place grade-path-table $(addprefix grade-,$(GRADE_STAGES))

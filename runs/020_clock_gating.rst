@@ -2,9 +2,9 @@
 .. 020_clock_gating.rst : release 2.1, measurement, gated RTL and layout
 .. ===========================================================================
 
-=================================================================
+===================================================================
 Run 020: register clock gating, measured and laid out (release 2.1)
-=================================================================
+===================================================================
 
 Release 2.0 draws 128.56 mW at the workload. This run measured what clock
 gates on its rarely loaded register groups could recover, checked the gated
