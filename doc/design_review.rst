@@ -187,7 +187,8 @@ For R1 to R17 the covering test or run was run on the layout of the hold
 ECO, with the results below. Sign-off checks are those of the whole sign-off
 run 008; the unit test and the floorplan check were run on their own. R18 to
 R21 belong to the 125 MHz grade, and their runs are those of its layout and
-of the release run 017.
+of the release run 017. R22 to R24 belong to release 2.1, whose layout was
+made in run 020 and signed off in run 021.
 
 .. table:: Results of the covering tests and runs
 
@@ -234,4 +235,16 @@ of the release run 017.
    R21  design and bench checks with the grade's design  pass, ring_clk at 40.3 ns;
         file at 8.0 ns and release 1.0's at 10 ns        figures at 10 ns unchanged
                                                          (run 012)
+   R22  bench on the gated RTL at 8.0 ns, and on the     pass: workload bit-exact
+        gated netlists; sign-off's equivalence           (run 020); gatesim 24 of
+                                                         24, equiv and rtl proved
+                                                         (run 021)
+   R23  the check after the tree, and on the released    pass on 8 banks; fails on
+        step; equivalence; clock gating setup and hold   all 8 with the released
+        at slow and fast                                 step (run 020); equiv,
+                                                         rtl and slack pass (run
+                                                         021); gates +1.870 ns
+                                                         setup, +0.194 ns hold
+   R24  sign-off's power of the gated layout against     116.96 against 128.56 mW
+        release 2.0's at the same activity               (runs 020, 021 and 018)
    ==== ================================================ ========================

@@ -636,7 +636,7 @@ the same set as in section 1, from the database in
 .. table:: Release 2.1 against release 2.0
 
    ================================ ===================== =====================
-   Figure                           Release 2.0, run 018  Release 2.1, run 020
+   Figure                           Release 2.0, run 018  Release 2.1, run 021
    ================================ ===================== =====================
    core period                      8.0 ns                8.0 ns
    setup slack, slow corner         +0.326 ns             +0.232 ns
@@ -647,4 +647,6 @@ the same set as in section 1, from the database in
    static drop                      5.25 mV (0.44 %)      4.21 mV (0.35 %)
    ================================ ===================== =====================
 
-Release 2.1 is not signed off either, for the reason of section 8.
+Release 2.1 is not signed off either, for the reason of section 8: its
+whole run in run 021 gave SIGNOFF OPEN with the top_layer item of the
+routing check open as a fault of the command, and every other check passed.

@@ -967,6 +967,13 @@ grade's netlist has 25,914 cells by sign-off's count. Utilization in the
 fixed outline is measured, not targeted, and came to 56.1% (run 014, 839,755
 um2 of cells), as in release 1.0.
 
+.. figure:: layout_125.png
+   :width: 480
+   :alt: routed chip of release 2.0, banks 0 to 3 west and 4 to 7 east of the central column
+
+   Release 2.0, the routed layout of runs 017 and 018 (final DEF 7f2e40fb),
+   drawn by ``make grade-doc-picture``.
+
 The grade has no spare cells. Every register is a scan register in one of
 the 16 chains, and every cell serves the function. Spare scan flip-flops
 outside the chains would fail the chain item of the floorplan check and the
@@ -1388,3 +1395,17 @@ charged whether or not A_MEN is high. The project's power goal for release
 measurement for the typical-only SRAM model and for layout changes. It
 stands as a goal of the release's sign-off configuration. The static drop of
 the gated layout is 4.21 mV, 0.35% of the supply (run 020).
+
+20.5 Sign-off
+-------------
+
+Release 2.1's whole sign-off run, in ``make signoff`` from a clean clone
+(run 021), gave SIGNOFF OPEN with 28 checks passed and only the routing
+check's top_layer item open, which counts the bond pads on TopMetal2 as nets
+above Metal5 (mallee-DSF integration notes, section 8). Its power of
+116.96 mW met the goal, the final netlist was proved equal to the gated RTL
+with the gates as enables, the gate-level bench passed on both netlists, and
+setup and hold came to +0.232 ns and +0.139 ns over every mode and corner.
+Synthesis gives 24,695 cells against release 2.0's 25,914, since the word
+store's hold multiplexers are gone, and the placed cell area is 838,088 um2
+at 56.1% utilization. The release bars are run 022.

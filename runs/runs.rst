@@ -10,8 +10,9 @@ Each run that decided something is listed below, with its record beside this
 file. WNS and TNS are setup slack in ns at the slow corner, Hold is the worst
 hold slack over the corners timed, overflow counts global-route edges, DRC
 counts router violations, and area is the standard-cell area in um2 without
-fill. Runs 013 to 019 are of the 125 MHz grade at 8.0 ns. The records of
-runs 017 and 018 also give the figures of releases 1.0 and 1.1.
+fill. Runs 013 to 019 are of the 125 MHz grade at 8.0 ns, and runs 020 to
+022 of release 2.1, the grade with register clock gates. The records of runs
+017, 018 and 021 also give the figures of releases 1.0 and 1.1.
 
 .. table:: Runs
 
@@ -37,4 +38,6 @@ runs 017 and 018 also give the figures of releases 1.0 and 1.1.
    017   make signoff, 1.0 to 2.0     7b254e1      +0.326  0     +0.139   0        0     839,755   017_release_2_0.rst
    018   make signoff, runs overlap   4c3a922      +0.326  0     +0.139   0        0     839,755   018_make_signoff.rst
    019   release bars, release 2.0    4c3a922      +0.326  0     +0.139   0        0     839,755   019_release_bars_125.rst
+   020   GDS and power, release 2.1   4210335      +0.232  0     +0.139   1        0     838,088   020_clock_gating.rst
+   021   make signoff, 1.0 to 2.1     532e834      +0.232  0     +0.139   1        0     838,088   021_make_signoff.rst
    ===== ============================ ============ ======= ===== ======== ======== ===== ========= ================================

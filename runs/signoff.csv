@@ -44,3 +44,18 @@ mallee_dsf_125,setup_slack_ns,0.32619
 mallee_dsf_125,synth_cells,25914
 mallee_dsf_125,timed_endpoints,59958
 mallee_dsf_125,wire_length_um,3.30581e+06
+mallee_dsf_125_lp,bench_subset_cycles,11520
+mallee_dsf_125_lp,bench_underruns,0
+mallee_dsf_125_lp,cell_area_um2,838088
+mallee_dsf_125_lp,core_area_um2,5.25817e+06
+mallee_dsf_125_lp,die_area_um2,9.324e+06
+mallee_dsf_125_lp,excepted_endpoints,580
+mallee_dsf_125_lp,exceptions,22
+mallee_dsf_125_lp,hold_slack_ns,0.138766
+mallee_dsf_125_lp,max_delays_ns,8
+mallee_dsf_125_lp,period_ns,8
+mallee_dsf_125_lp,power_mw,116.962
+mallee_dsf_125_lp,setup_slack_ns,0.232475
+mallee_dsf_125_lp,synth_cells,24695
+mallee_dsf_125_lp,timed_endpoints,60357
+mallee_dsf_125_lp,wire_length_um,3.31374e+06
