@@ -74,8 +74,9 @@ utilization, against 37,426 cells for release 2.0.
    Stitch: 16 chains of 505 to 506 flops, 232 lockups
    Stitch: 78 clock branches
 
-The flow's timing after each stage is listed below (the router's
-extraction).
+Global routing ended with one edge over capacity, as earlier layouts of the
+grade did (run 014), and detailed routing with no violation. The flow's
+timing after each stage is listed below (the router's extraction).
 
 .. table:: Timing of the gated layout, ns
 
