@@ -37,9 +37,12 @@ $(addprefix grade-,$(GRADE_STAGES)): grade-%: grade-tree
 	$(GRADE_MAKE) $*
 
 # The floorplan check and the proof of the placed netlist against the
-# patched RTL, each after the placement, which they only read
+# patched RTL, each after the placement, which they only read. They run in
+# turn, since each make call in the copy rewrites its synthesis stamp.
 grade-check-floorplan grade-equiv-place: grade-%: grade-place
 	$(GRADE_MAKE) $*
+
+grade-equiv-place: | grade-check-floorplan
 
 # Path classes of specification section 19.11, on the copy's build/pnr/cts.odb
 # unless PATH_TABLE_DB names another of its layouts. PATH_TABLE_EXTRACT=1 reads
