@@ -96,7 +96,8 @@ s, after the layouts, where the overlap took 8,562 s.
 
 The release bars of release 2.1 (run 022) started at 06:28, after release
 2.1's sign-off had ended and while its own checks ran, so the memory log's
-last minutes also hold that run's first samples (9.65 GB at most).
+last minutes also hold that run's first samples (9.65 GB at most). The
+project's own checks of release 2.1 ran beside them.
 
 3. Not checked
 ==============

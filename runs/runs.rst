@@ -40,4 +40,5 @@ fill. Runs 013 to 019 are of the 125 MHz grade at 8.0 ns, and runs 020 to
    019   release bars, release 2.0    4c3a922      +0.326  0     +0.139   0        0     839,755   019_release_bars_125.rst
    020   GDS and power, release 2.1   4210335      +0.232  0     +0.139   1        0     838,088   020_clock_gating.rst
    021   make signoff, 1.0 to 2.1     532e834      +0.232  0     +0.139   1        0     838,088   021_make_signoff.rst
+   022   release bars, release 2.1    532e834      +0.232  0     +0.139   1        0     838,088   022_release_bars_2_1.rst
    ===== ============================ ============ ======= ===== ======== ======== ===== ========= ================================
