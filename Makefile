@@ -13,7 +13,7 @@ ifndef GRADE_COPY
 $(error the grade builds in its own copy: run make grade-TARGET, for example make grade-place)
 endif
 export GRADE
-CONFIG  := signoff/mallee_dsf_$(GRADE)$(if $(GATING),_lp).toml
+CONFIG  := signoff/mallee_dsf_$(GRADE)$(if $(BIST),_bist,$(if $(GATING),_lp)).toml
 else
 CONFIG  := signoff/mallee_dsf.toml
 endif

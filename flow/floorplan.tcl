@@ -303,7 +303,8 @@ foreach inst [$block getInsts] {
     }
     set path [hier_name $inst]
     if {[regexp {^u_core/u_xbar/g_bank\[(\d+)\]/} $path -> bank]
-        || [regexp {^u_core/u_bank_(\d+)/} $path -> bank]} {
+        || [regexp {^u_core/u_bank_(\d+)/} $path -> bank]
+        || [regexp {^u_core/g_mbist\[(\d+)\]/} $path -> bank]} {
         dict lappend members channel_$bank $inst
     } elseif {[regexp {^u_core/g_trk\[(\d+)\]/} $path -> encoder]} {
         dict lappend members track_$encoder $inst
@@ -311,7 +312,7 @@ foreach inst [$block getInsts] {
         dict lappend members input $inst
     } elseif {[regexp {^u_core/u_ring/} $path]} {
         dict lappend members ring $inst
-    } elseif {[regexp {^u_core/(u_fill|u_outer|u_xbar|u_rd_sched|u_seq)/} $path]} {
+    } elseif {[regexp {^u_core/(u_fill|u_outer|u_xbar|u_rd_sched|u_seq|u_mbist_seq)/} $path]} {
         dict lappend members central $inst
     }
 }

@@ -20,16 +20,32 @@ else
 GRADE_NAME    := 125
 endif
 
+# The self-test variable: empty but for release 2.2, whose bank self-test is
+# a third patch, on release 2.1's gated copy, with its bench changes beside
+# it. Release 2.2 builds in a copy of its own.
+BIST          ?=
+BIST_PATCH    := bist/mbist.patch
+BIST_BENCH    := bist/bench.patch
+ifneq ($(BIST),)
+ifeq ($(GATING),)
+$(error release 2.2 builds on the gated grade: set GATING=registers with BIST, or run make bist-TARGET)
+endif
+export BIST
+GRADE_NAME    := 125_bist
+endif
+
 GRADE_DIR     := build/grade_$(GRADE_NAME)
 GRADE_TREE    := $(GRADE_DIR)/tree
 GRADE_LEVEL   := mallee_dsf_$(GRADE_NAME)
 GRADE_CONFIG  := signoff/$(GRADE_LEVEL).toml
 GRADE_SIGNOFF := $(CURDIR)/build/signoff/$(GRADE_LEVEL)
-GRADE_MAKE    := $(MAKE) -C $(GRADE_TREE) GRADE=125 GATING=$(GATING) GRADE_COPY=1 ECO_COPY=1
+GRADE_MAKE    := $(MAKE) -C $(GRADE_TREE) GRADE=125 GATING=$(GATING) BIST=$(BIST) GRADE_COPY=1 ECO_COPY=1
 
 grade-tree:
 	$(call patched_copy,$(GRADE_TREE))
 	$(if $(GATING),patch -s -p1 -d $(GRADE_TREE) < $(GATING_PATCH))
+	$(if $(BIST),patch -s -p1 -d $(GRADE_TREE) < $(BIST_PATCH))
+	$(if $(BIST),$(if $(wildcard $(BIST_BENCH)),patch -s -p1 -d $(GRADE_TREE) < $(BIST_BENCH)))
 
 # Stages of the grade, each made in the copy
 GRADE_STAGES := synth equiv floorplan pdn scan place cts route eco finish gds pnr-picture
@@ -123,6 +139,14 @@ lp-%:
 # Release 2.1's share of CI
 lp-ci:
 	$(MAKE) GATING=registers grade-function grade-check-floorplan grade-equiv-place grade-early
+
+#------------------------------------------------------------------------------
+# Release 2.2
+#------------------------------------------------------------------------------
+
+# Every grade target of release 2.2, as make bist-TARGET
+bist-%:
+	$(MAKE) grade-$* GATING=registers BIST=march
 
 .PHONY: lp-ci
 
