@@ -73,9 +73,10 @@ signoff-full: gds
 
 # Every result from a clean checkout: release 1.0, the fault mask ECO
 # (release 1.1) on release 1.0's routed database, the 125 MHz grade (release
-# 2.0) and the grade with register clock gates (release 2.1). The layouts are
-# built side by side at their pinned 8 threads each. The sign-off runs then
-# overlap, each followed by the project's own checks on its layout.
+# 2.0), the grade with register clock gates (release 2.1) and its bank
+# self-test (release 2.2). The layouts are built side by side at their pinned
+# 8 threads each. The sign-off runs then overlap, each followed by the
+# project's own checks on its layout.
 
 # A run holds about 21 GB while its DRC decks run side by side, and about 12
 # GB through its last, single-threaded deck. So the next level's run starts
@@ -91,9 +92,11 @@ SIGNOFF_JOBS    ?= 3
 SIGNOFF_FREE_GB ?= 28
 SIGNOFF_AFTER   := --after lvs
 RECORD_START    := build/signoff/record_start.csv
-SIGNOFF_LEVELS  := 1.0 1.1 2.0 2.1
+SIGNOFF_LEVELS  := 1.0 1.1 2.0 2.1 2.2
 LP_LEVEL        := mallee_dsf_125_lp
 LP_SIGNOFF      := $(CURDIR)/build/signoff/$(LP_LEVEL)
+BIST_LEVEL      := mallee_dsf_125_bist
+BIST_SIGNOFF    := $(CURDIR)/build/signoff/$(BIST_LEVEL)
 LEVEL_LOG        = build/signoff/level_$(1).log
 
 signoff:
@@ -101,7 +104,7 @@ signoff:
 	rm -f build/signoff/record_*.csv build/signoff/level_*.log build/signoff/run_*.log build/signoff/memory.log
 	cp runs/signoff.csv $(RECORD_START)
 	@start=$$(date +%s); status=0; \
-	$(MAKE) -k -j$(SIGNOFF_JOBS) --output-sync=target gds eco-gds grade-gds lp-gds || status=1; \
+	$(MAKE) -k -j$(SIGNOFF_JOBS) --output-sync=target gds eco-gds grade-gds lp-gds bist-gds || status=1; \
 	echo "make signoff: layouts after $$(( $$(date +%s) - start )) s"; \
 	$(PYTHON) mk/memory_log.py sample build/signoff/memory.log --command $(SIGNOFF) & memory=$$!; \
 	$(MAKE) -k signoff-level-1.0 > $(call LEVEL_LOG,1.0) 2>&1 & first=$$!; \
@@ -114,14 +117,19 @@ signoff:
 	$(PYTHON) mk/start_gate.py --log build/signoff/run_$(GRADE_LEVEL).log $(SIGNOFF_AFTER) --pid $$third \
 	    --free-gb $(SIGNOFF_FREE_GB) > $(call LEVEL_LOG,2.1) 2>&1; \
 	$(MAKE) -k signoff-level-2.1 >> $(call LEVEL_LOG,2.1) 2>&1 & fourth=$$!; \
+	$(PYTHON) mk/start_gate.py --log build/signoff/run_$(LP_LEVEL).log $(SIGNOFF_AFTER) --pid $$fourth \
+	    --free-gb $(SIGNOFF_FREE_GB) > $(call LEVEL_LOG,2.2) 2>&1; \
+	$(MAKE) -k signoff-level-2.2 >> $(call LEVEL_LOG,2.2) 2>&1 & fifth=$$!; \
 	wait $$first || status=1; wait $$second || status=1; wait $$third || status=1; wait $$fourth || status=1; \
+	wait $$fifth || status=1; \
 	kill $$memory; \
 	for level in $(SIGNOFF_LEVELS); do cat build/signoff/level_$$level.log; done; \
 	$(PYTHON) mk/merge_record.py --into runs/signoff.csv --start $(RECORD_START) \
 	    --level mallee_dsf=build/signoff/record_mallee_dsf.csv=build/signoff/mallee_dsf/report.json \
 	    --level $(ECO_LEVEL)=build/signoff/record_$(ECO_LEVEL).csv=$(ECO_SIGNOFF)/report.json \
 	    --level $(GRADE_LEVEL)=build/signoff/record_$(GRADE_LEVEL).csv=$(GRADE_SIGNOFF)/report.json \
-	    --level $(LP_LEVEL)=build/signoff/record_$(LP_LEVEL).csv=$(LP_SIGNOFF)/report.json || status=1; \
+	    --level $(LP_LEVEL)=build/signoff/record_$(LP_LEVEL).csv=$(LP_SIGNOFF)/report.json \
+	    --level $(BIST_LEVEL)=build/signoff/record_$(BIST_LEVEL).csv=$(BIST_SIGNOFF)/report.json || status=1; \
 	$(PYTHON) mk/memory_log.py summary build/signoff/memory.log || status=1; \
 	echo "make signoff: $$(( $$(date +%s) - start )) s, status $$status"; \
 	exit $$status
@@ -174,7 +182,20 @@ signoff-level-2.1: $(PNR_DIR)/final.odb
 	$(MAKE) -k lp-checks || status=1; \
 	exit $$status
 
-.PHONY: signoff-level-1.0 signoff-level-1.1 signoff-level-2.0 signoff-level-2.1
+# Release 2.2 runs as release 2.1 does, from its own copy
+signoff-level-2.2: $(PNR_DIR)/final.odb
+	$(MAKE) bist-gds
+	cp $(RECORD_START) build/grade_125_bist/tree/runs/signoff.csv
+	status=0; start=$$(date +%s); \
+	cd build/grade_125_bist/tree && $(SIGNOFF) run signoff/$(BIST_LEVEL).toml --out $(BIST_SIGNOFF) $(SIGNOFF_RECORD) \
+	    > $(CURDIR)/build/signoff/run_$(BIST_LEVEL).log 2>&1 || status=1; \
+	cd $(CURDIR) && cat build/signoff/run_$(BIST_LEVEL).log; \
+	echo "sign-off of $(BIST_LEVEL): $$(( $$(date +%s) - start )) s"; \
+	cp build/grade_125_bist/tree/runs/signoff.csv build/signoff/record_$(BIST_LEVEL).csv; \
+	$(MAKE) -k bist-checks || status=1; \
+	exit $$status
+
+.PHONY: signoff-level-1.0 signoff-level-1.1 signoff-level-2.0 signoff-level-2.1 signoff-level-2.2
 
 # The release bars, on the layout that make signoff built
 signoff-release:
@@ -190,7 +211,7 @@ CI_JOBS ?= 4
 CI_TARGETS := model-test unit-tests proofs test-floorplan-check test-checks doc-check signoff-function eco-function \
               grade-function place check-floorplan equiv-place signoff-early \
               grade-check-floorplan grade-equiv-place grade-early \
-              lp-ci
+              lp-ci bist-ci
 
 .PHONY: ci ci-targets
 ci:
@@ -220,6 +241,7 @@ help:
 	@echo "make eco-signoff   the ECO to GDS and its whole sign-off run"
 	@echo "make grade-TARGET  TARGET of the 125 MHz grade (release 2.0) in its own copy"
 	@echo "make lp-TARGET     TARGET of the grade with register clock gates (release 2.1) in its own copy"
+	@echo "make bist-TARGET   TARGET of release 2.1 with the bank self-test (release 2.2) in its own copy"
 
 # -----------------------------------------------------------------------------
 # Placed netlist and its proof against the RTL

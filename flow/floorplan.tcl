@@ -325,9 +325,12 @@ dict for {group insts} $members {
     }
 }
 
-proc claim_cone {group depth} {
+proc claim_cone {group depth {start {}}} {
     set pins {}
     foreach inst [dict get $::members $group] {
+        if {$start ne "" && ![regexp $start [hier_name $inst]]} {
+            continue
+        }
         set pin [$inst findITerm D]
         if {$pin ne "NULL"} {
             lappend pins $pin
@@ -366,6 +369,39 @@ proc claim_cone {group depth} {
 foreach group [lsort [dict keys $members]] {
     if {![string match channel_* $group]} {
         claim_cone $group 12
+    }
+}
+
+# Release 2.2's bank engines: only their registers carry the bank's name, so
+# their compare and the gate ahead of each macro's A_BIST_EN join the bank by
+# connection
+set engine_pattern {^u_core/g_mbist\[}
+foreach group [lsort [dict keys $members]] {
+    if {[string match channel_* $group]} {
+        claim_cone $group 12 $engine_pattern
+    }
+}
+foreach inst $macros {
+    if {![regexp {u_bank_(\d+)/} [hier_name $inst] -> bank]} {
+        continue
+    }
+    set engines 0
+    foreach member [dict get $members channel_$bank] {
+        if {[regexp $engine_pattern [hier_name $member]]} {
+            incr engines
+        }
+    }
+    set net [[$inst findITerm A_BIST_EN] getNet]
+    if {$engines == 0 || $net eq "NULL"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set driver [$iterm getInst]
+        if {[$iterm isOutputSignal] && ![dict exists $owner $driver]
+            && [string match CORE* [[$driver getMaster] getType]]} {
+            dict set owner $driver channel_$bank
+            dict lappend members channel_$bank $driver
+        }
     }
 }
 

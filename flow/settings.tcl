@@ -25,6 +25,10 @@ set grade         [setting_from_env GRADE          ""]
 # gates to the grade's RTL (registers)
 set gating        [setting_from_env GATING         ""]
 
+# The self-test variable: empty but in release 2.2, which adds the banks'
+# self-test to release 2.1 (march)
+set bist          [setting_from_env BIST           ""]
+
 set build_dir     [setting_from_env PNR_DIR        $root_dir/build/pnr]
 set report_dir    $build_dir/reports
 set netlist       [setting_from_env DESIGN_NETLIST $root_dir/build/synth/mallee_dsf.synth.v]
@@ -252,6 +256,11 @@ set read_gate_pattern  {u_core.u_xbar.g_bank[%d].u_read_gate.u_icg}
 
 # Release 2.1's register gates, for the report of their enable timing
 set register_gate_patterns {*u_word_gate.u_icg *u_request_gate.u_icg *u_data_gate.u_icg *u_read_gate.u_icg}
+
+# Release 2.2 (BIST=march): the gate of the self-test registers
+if {$bist ne ""} {
+    lappend register_gate_patterns *u_mbist_gate.u_icg
+}
 
 # Reset trees from each synchronizer's bypass mux, built before repair, with
 # the buffer of each level from the loads up

@@ -124,7 +124,7 @@ grade-handoff: grade-gds
 
 # The copies' own hand-offs take no grade of their own
 ifndef ECO_COPY
-handoff: grade-handoff lp-handoff
+handoff: grade-handoff lp-handoff bist-handoff
 endif
 
 #------------------------------------------------------------------------------
@@ -148,7 +148,11 @@ lp-ci:
 bist-%:
 	$(MAKE) grade-$* GATING=registers BIST=march
 
-.PHONY: lp-ci
+# Release 2.2's share of CI
+bist-ci:
+	$(MAKE) GATING=registers BIST=march grade-function grade-check-floorplan grade-equiv-place grade-early
+
+.PHONY: lp-ci bist-ci
 
 .PHONY: grade-tree grade-function grade-early grade-signoff grade-checks grade-handoff grade-doc-picture grade-power-groups \
         grade-check-floorplan grade-equiv-place grade-path-table $(addprefix grade-,$(GRADE_STAGES))

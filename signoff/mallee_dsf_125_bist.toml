@@ -154,9 +154,9 @@ reason = "INVERT, written with or before START and captured in core_clk on the s
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_core.g_mbist*.u_engine.fail"]
-to     = ["u_core.u_ring.bist_bank_result"]
-reason = "bank fail flags, settled before the end-of-test report leaves the core and taken in the ring on its synchronized toggle"
+from   = ["u_core.g_mbist[*].u_engine.fail"]
+to     = ["u_core.u_ring.bist_bank_result", "u_core.u_ring.bist_fail"]
+reason = "bank fail flags, settled five core cycles before the end-of-test report leaves the core and taken into BANKFAIL and FAIL on its synchronized toggle"
 
 [[crossing]]
 scheme = "qualified"
