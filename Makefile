@@ -231,6 +231,7 @@ help:
 	@echo "make ci            model test, bench and mutants, flow to placement, proofs and checks"
 	@echo "make bench         every bench run in both simulators at 10 ns; bench-125 at 8 ns"
 	@echo "make unit-tests    unit tests of the track encoder, the crossbar and the readout sequence"
+	@echo "make bist-unit-tests unit test of the bank self-test against faulty arrays, on release 2.2's copy"
 	@echo "make proofs        proofs that mutants 20, 22, 30, 100, 105 and 106 change no output"
 	@echo "make synth         synthesis to build/synth"
 	@echo "make place         floorplan, grid, scan and placement to build/pnr"

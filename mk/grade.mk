@@ -80,6 +80,18 @@ GRADE_FUNCTION := design,bench$(if $(GATING),$(comma)coverage$(comma)mutants)
 grade-function: grade-tree
 	cd $(GRADE_TREE) && $(SIGNOFF) run $(GRADE_CONFIG) --only $(GRADE_FUNCTION) --out $(CURDIR)/build/signoff_function_$(GRADE_NAME)
 
+# Unit test of release 2.2's bank self-test against faulty arrays, on the
+# copy's RTL (make bist-unit-tests), with its broken copies in build/bench
+ifneq ($(BIST),)
+grade-unit-tests: grade-tree
+	$(PYTHON) tests/run_unit_mbist.py --root $(GRADE_TREE)
+else
+grade-unit-tests:
+	@echo "the self-test unit test runs on release 2.2's copy: make bist-unit-tests"; exit 1
+endif
+
+.PHONY: grade-unit-tests
+
 # Early sign-off of the grade's placed layout
 grade-early: grade-place
 	cd $(GRADE_TREE) && $(SIGNOFF) run $(GRADE_CONFIG) --early build/pnr/place.def \
