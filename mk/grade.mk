@@ -162,7 +162,7 @@ bist-%:
 
 # Release 2.2's share of CI
 bist-ci:
-	$(MAKE) GATING=registers BIST=march grade-function grade-check-floorplan grade-equiv-place grade-early
+	$(MAKE) GATING=registers BIST=march grade-function grade-unit-tests grade-check-floorplan grade-equiv-place grade-early
 
 .PHONY: lp-ci bist-ci
 
