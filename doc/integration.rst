@@ -363,7 +363,8 @@ follows rst_n directly, so a soft reset has no effect.
 
 The die has 16 scan chains. Chain i enters at in_data[i] and leaves at
 trk_data[i], whose last register is the output register of track i. The
-SRAMs are outside the chains and their BIST ports are tied off. In the shift
+SRAMs are outside the chains. Their BIST ports are tied off in releases 1.0
+to 2.1, and disabled in the test modes in release 2.2 (section 13). In the shift
 and capture modes every input is budgeted at 1.0 ns minimum and 10.0 ns
 maximum input delay, and every output at 0.0 ns minimum and 10.0 ns maximum
 output delay, all to core_clk (specification, section 16.2).
@@ -518,13 +519,14 @@ the figure and the run that measured it.
 11.1 Sign-off
 -------------
 
-No release is signed off. In run 018, a ``make signoff`` from a clean clone
-at commit 4c3a922, each of the three levels gave SIGNOFF OPEN with 28 checks
-passed and the routing check's top_layer item open, for the reason of
-section 8. The release bars gave SIGNOFF FAIL on that item alone, for
-release 1.0 in run 010 and for release 2.0 in run 019. Release 1.1 has had no
-run under the release bars. The views of sections 1, 9 and 10 are those of
-the layouts that run 018 checked.
+No release is signed off. In run 021, a ``make signoff`` from a clean clone
+at commit 532e834, each of the four levels of releases 1.0 to 2.1 gave
+SIGNOFF OPEN with 28 checks passed and the routing check's top_layer item
+open, for the reason of section 8. The release bars gave SIGNOFF FAIL on
+that item alone, for release 1.0 in run 010, for release 2.0 in run 019 and
+for release 2.1 in run 022. Release 1.1 has had no run under the release
+bars. The views of sections 1, 9, 10 and 12 are those of the layouts that
+run 021 checked, which are the layouts of run 018 for releases 1.0 to 2.0.
 
 11.2 Estimates from the SRAM model
 ----------------------------------
@@ -542,8 +544,32 @@ drop, are therefore estimates. They are listed below.
    worst static drop        3.43 mV, 0.29 % (run 008)    5.25 mV, 0.44 % (run 017)
    ======================== ============================ ============================
 
-Run 018 gave the same figures. The limit of the static drop is 36 mV on
-each rail.
+Runs 018 and 021 gave the same figures. The limit of the static drop is 36
+mV on each rail.
+
+Sign-off's power also undercounts the SRAMs' access energy. It charges each
+of the macro's when-conditions at the product of the enables' separate
+duties, where a write or a read needs only its own enable, and so counts
+about a third of the access energy at the workload (mallee-DSF
+specification, section 21.7). The macro figures are listed below, for the
+eight macros at the workload, from the activity of run 021 and the Liberty's
+110.9 pJ a write and 91.8 pJ a read.
+
+.. table:: SRAM power at the workload, sign-off's and by the energy per access
+
+   ================ ============== ============== ============ ==============
+   Release          Sign-off,      By the energy  Not counted  Chip, with it
+                    macros         per access                  added
+   ================ ============== ============== ============ ==============
+   1.0 and 1.1      11.98 mW       28.35 mW       19.06 mW     121.5 mW
+   2.0              14.92 mW       35.29 mW       23.77 mW     152.3 mW
+   2.1              12.56 mW       35.29 mW       23.77 mW     140.7 mW
+   ================ ============== ============== ============ ==============
+
+The released figures and configurations are kept, and a supply or package
+budget should use the larger figures. Release 2.1's power goal of 120 mW is
+met on sign-off's figure and not on the figure with the access energy
+added.
 
 11.3 Nets at coupling risk
 --------------------------
@@ -587,14 +613,13 @@ a cell more than fast hold needs, at a cost of about 0.6 ns of setup.
 11.7 Memory and duration of make signoff
 ----------------------------------------
 
-``make signoff`` overlaps the sign-off runs of the three levels. The run of
-each level starts once the one before has passed LVS and 28 GB are free
+``make signoff`` overlaps the sign-off runs of the levels. The run of each
+level starts once the one before has passed LVS and 28 GB are free
 (``SIGNOFF_FREE_GB``). The gate was set from one sampled run of the grade and
-has been proved only in run 018, on a machine of 15 cores and 47 GB. There
-each run peaked at 21.7 to 22.2 GB, the machine's memory in use at 34.5 GB,
-and the whole command took 8,081 s, against about 11,700 s for the runs one
-after the other. Its memory peak and duration on another machine are not
-known. A machine with less memory runs the levels one after the other, and
+has been proved in runs 018 and 021, on one machine of 15 cores and 47 GB.
+In run 021, with four levels, each run peaked at 20.8 to 21.7 GB, the
+machine's memory in use at 33.5 GB, and the whole command took 9,822 s.
+Its memory peak and duration on another machine are not known. A machine with less memory runs the levels one after the other, and
 one much slower in DRC than in the checks before it would overlap more DRC
 decks than run 018 did.
 
@@ -650,3 +675,64 @@ the same set as in section 1, from the database in
 Release 2.1 is not signed off either, for the reason of section 8: its
 whole run in run 021 gave SIGNOFF OPEN with the top_layer item of the
 routing check open as a fault of the command, and every other check passed.
+
+13. Release 2.2
+===============
+
+Release 2.2 is release 2.1 with a production test of the eight SRAM banks:
+a March C- test run at speed in functional mode by a write of the ring
+register BIST at address 5, with its result read on the ring (mallee-DSF
+specification, section 21). Its function, clocks, port budgets, die, pad
+ring, pad places, pins and package are those of release 2.1, and sign-off's
+frozen check holds the pins, their order and the outline against release
+1.0's final DEF. No new pad or pin is used.
+
+13.1 Running the test
+---------------------
+
+The tester runs the test with the chip in functional mode (test_mode and
+scan_en at 0), core_clk at 125 MHz and ring_clk between 100 kHz and 25 MHz,
+after rst_n and outside a run. It sends two ring frames and then polls:
+
+1. A write frame to address 5 with data 0001h starts the test.
+2. Read frames to address 5 return BUSY = 1 while the test runs. The test
+   takes 20,493 core cycles, 163.9 us at 8.0 ns, from the core edge that
+   takes START to its end-of-test report, and BUSY falls two to three ring
+   cycles after the report. A tester that does not poll waits at least
+   165 us.
+3. The last read returns BUSY = 0 and DONE = 1. FAIL = 0 and BANKFAIL = 00h
+   pass the arrays.
+
+A fail flag means that at least one cell, address decoder path or read path
+of that bank did not return the value written by the March sequence in
+either background: the die fails, since the frame buffer needs all eight
+banks. A second test with INVERT (data 0009h) must end with FAIL = 1 and
+BANKFAIL = FFh, which shows that every bank's compare and flag can set.
+DONE = 0 after BUSY has fallen means that SRST or rst_n stopped the test.
+While the test runs, a CTRL START is refused and RUN stays 0, and the test
+overwrites both buffer halves, which no later run depends on.
+
+Addresses 6 to 15 still pass unchanged. A controller written for releases
+1.1 to 2.1, where address 5 passed unchanged, must not write address 5,
+since a write of 0001h there now starts the test (mallee-DSF interface,
+section 8).
+
+13.2 Against release 2.1
+------------------------
+
+What differs for integration is listed below.
+
+- Scan. The self-test registers are scan registers in the chains, whose
+  order is release 2.2's own, with 236 lockup latches. Patterns of release
+  2.1 do not apply. The macros' BIST port is disabled while test_mode or
+  scan_en is 1, so the test modes see release 2.1's macros.
+- Power. At the workload the test logic is idle behind its clock gate, and
+  sign-off gives 117.81 mW against release 2.1's 116.96 mW (run 023).
+- Timing models. The macros' A_BIST_CLK is on their A_CLK net and their BIST
+  inputs are timed, so release 2.2's timing models and SPEF replace release
+  2.1's in any top-level analysis.
+
+``make handoff`` writes release 2.2's views into ``build/handoff_125_bist/``
+from the database in ``build/grade_125_bist/tree/build/pnr`` and its
+sign-off run in ``build/signoff/mallee_dsf_125_bist``.
+

@@ -225,18 +225,18 @@ The slave recognizes a frame when it samples a 1 while no frame is in
 progress, and takes the next 23 bits as the rest of it. The bit after bit 23
 may be the start of the next frame. ring_out repeats ring_in two ring_clk
 cycles later, bit for bit, with one change: in a read of an implemented
-register (addresses 0 to 4) the data field is replaced by the register's value
-as it was when bit 7 was sampled. A frame to any other address passes
-unchanged, and a write to it has no effect. A write takes effect one ring_clk
-cycle after bit 23 is sampled. In release 1.0 only addresses 0 to 3 are
-implemented, and a frame to address 4 passes unchanged. Release 1.1 and the
-125 MHz grade implement all five.
+register the data field is replaced by the register's value as it was when
+bit 7 was sampled. A frame to any other address passes unchanged, and a write
+to it has no effect. A write takes effect one ring_clk cycle after bit 23 is
+sampled. Release 1.0 implements addresses 0 to 3. Release 1.1, release 2.0
+and release 2.1 implement addresses 0 to 4, and release 2.2 implements
+addresses 0 to 5, where address 5 is the memory self-test of section 5.4.
 
 5.2 Registers
 -------------
 
-The five registers are listed below. Bits that are not listed read 0 and
-ignore writes.
+The registers are listed below. Bits that are not listed read 0 and ignore
+writes. BIST exists in release 2.2 alone.
 
 .. table:: Registers
 
@@ -255,6 +255,16 @@ ignore writes.
                          rst_n
    4     MASK     2      UNDERRUN enable onto fault, read and write, 1 after
                          rst_n
+   5     BIST     0      write 1: START the memory self-test, if no run is
+                         active, SRST is 0 and no test runs; read: BUSY, 1
+                         while the test runs
+   5     BIST     1      DONE, read only, 1 from the end of a completed test
+                         until the next START, SRST or rst_n
+   5     BIST     2      FAIL, read only, 1 if a bank failed in the last
+                         completed test
+   5     BIST     3      INVERT, read and write: the test expects the
+                         complement of every word, so every working bank fails
+   5     BIST     15:8   BANKFAIL, read only, bit 8 + b set if bank b failed
    ===== ======== ====== ======================================================
 
 fault is 1 one ring_clk cycle after a sticky bit is 1 while its MASK enable is
@@ -277,6 +287,41 @@ A write of CTRL with bit 0 set starts a run: the sub data set count n returns
 to 0, set 0 is filled into buffer half 0, and the core begins to take words
 from the FIFO. RUN reads 1 from the next frame on. A START while a run is
 active, while SRST is 1, or in the same write that sets SRST, is ignored.
+
+5.4 Memory self-test
+--------------------
+
+Release 2.2 tests the eight frame buffer banks with a March C- test, run at
+speed in core_clk by a write of BIST. The test covers all 1,024 words of
+every bank, in parallel, with a solid background and then a checkerboard
+background whose odd bits are the complement of its even bits. It makes 10
+operations a word, 20,480 in all, one a core cycle, and takes 20,493 core
+cycles from the core edge that takes START to the report of its end
+(163.9 us at 8.0 ns). START reaches the core in two to three core cycles and
+the report reaches the ring in two to three ring_clk cycles.
+
+A production test runs it as follows:
+
+1. After rst_n, write BIST with 0001h (START). A read of BIST in any later
+   frame shows BUSY = 1.
+2. Read BIST until BUSY is 0, which takes at least 165 us at 8.0 ns.
+3. DONE = 1 and FAIL = 0 pass every bank. FAIL = 1 with BANKFAIL bit 8 + b
+   set marks bank b as failed: at least one cell, address or read path of
+   that bank did not hold the written value.
+4. Optionally write BIST with 0009h (START and INVERT), and check that the
+   test ends with FAIL = 1 and BANKFAIL = FFh, which shows that each bank's
+   compare and fail flag can set. Write 0000h to clear INVERT.
+
+A START is refused while a run is active, while SRST is 1, and while the
+test runs. A refused START changes nothing but INVERT. A write of BIST while
+the test runs has no effect, INVERT included, and a CTRL START is refused
+while BUSY is 1, so RUN stays 0. The test overwrites both buffer halves, but
+a run does not depend on the banks' contents, so a run after the test gives
+the same track bits as a run after rst_n. SRST stops the test at once: BUSY,
+DONE, FAIL and BANKFAIL read 0 while SRST is 1, and the banks' contents are
+undefined. INVERT keeps its value through SRST and is cleared by rst_n, as
+MASK is set by rst_n alone. The test is a functional-mode operation: in the
+test modes of section 9 the macros' BIST port is disabled.
 
 6. Resets
 =========
@@ -350,6 +395,19 @@ Where two requests can meet on one resource, the outcome is fixed as follows.
                                              one cycle after its own frame
    START and SRST in one write               SRST acts, no run starts
    START during a run                        ignored
+   BIST START during a run, or while SRST    ignored; INVERT takes the written
+   is 1                                      bit
+   CTRL START while BUSY is 1                ignored, RUN stays 0
+   BIST write while BUSY is 1                no effect, INVERT included
+   BIST START and a CTRL START               cannot meet: each is one frame, and
+                                             the first accepted refuses the
+                                             other
+   SRST and the end of a test                SRST wins: a report that arrives
+                                             after SRST, or in the cycle that
+                                             SRST acts, leaves DONE, FAIL and
+                                             BANKFAIL at 0
+   rst_n during a test                       the test stops, every BIST bit is
+                                             0, INVERT included
    ring access during a soft reset           served as usual; CTRL reads
                                              SRST = 1 and RUN = 0
    event during rst_n                        lost with the rest of the state
@@ -360,9 +418,15 @@ Where two requests can meet on one resource, the outcome is fixed as follows.
 
 mallee-DSF is made in two speed grades. The 100 MHz grade is releases 1.0 and
 1.1. The 125 MHz grade is a new layout of release 1.1 in the same die, pad
-ring and package, with the pad map of section 1. Its register map is release
-1.1's, with MASK at address 4, and every register has the reset value and the
-behaviour that sections 5 and 6 give. Everything counted in cycles is the
+ring and package, with the pad map of section 1 (releases 2.0, 2.1 and 2.2).
+The register map of releases 2.0 and 2.1 is release 1.1's, with MASK at
+address 4, and every register has the reset value and the behaviour that
+sections 5 and 6 give. Release 2.2 adds BIST at address 5. In releases 1.1 to
+2.1 a frame to address 5 passes unchanged and a write to it has no effect. In
+release 2.2 a read frame to address 5 returns BIST, and a controller that
+writes 0001h there starts a 164 us test that overwrites both buffer halves
+and refuses the next CTRL START until it ends. A controller written for an
+earlier release must not write address 5. Everything counted in cycles is the
 same at both grades. The port windows keep their values in ns, because they
 are set by the sender's clock-to-out and the receiver's setup and hold, which
 do not scale with the core clock. The figures of both grades are listed
@@ -422,4 +486,7 @@ window of 0.05 to 3.70 ns (mallee-DSF specification, section 19.5).
 With test_mode at 1 every register is clocked by core_clk at up to 25 MHz and
 every reset follows rst_n directly. scan_en at 1 shifts 16 scan chains. Chain
 i enters at in_data[i] and leaves at trk_data[i], whose last register is the
-output register of track i. The SRAMs are not in the chains.
+output register of track i. The SRAMs are not in the chains. In release 2.2
+the self-test registers are in the chains, and the macros' BIST port is
+disabled (A_BIST_EN at 0) while test_mode or scan_en is 1, so the test modes
+see the macros as in release 2.1.

@@ -444,8 +444,10 @@ track i, whose Q drives pad trk_data[i] in all modes. A lockup latch
 chain ends on the first stage of a synchronizer.
 
 The clock gates are sg13g2_slgcp_1 with their test enable on scan_en, which
-lets the gated registers shift. The macros are outside the chains and their
-BIST ports are tied off.
+lets the gated registers shift. The macros are outside the chains. Their
+BIST ports are tied off in releases 1.0 to 2.1. In release 2.2 they are
+driven by the bank self-test and disabled in shift and capture (section
+21.3).
 
 13. Pads
 ========
@@ -1409,3 +1411,276 @@ setup and hold came to +0.232 ns and +0.139 ns over every mode and corner.
 Synthesis gives 24,695 cells against release 2.0's 25,914, since the word
 store's hold multiplexers are gone, and the placed cell area is 838,088 um2
 at 56.1% utilization. The release bars are run 022.
+
+21. Release 2.2: bank self-test
+===============================
+
+Scan reaches every register but no SRAM cell, so release 2.1 leaves the
+512 Kbit of its eight banks untested in production. Release 2.2 is release
+2.1 with a March C- test of every bank, run at speed in functional mode by a
+ring command, with its result read on the ring. It keeps release 2.1's
+function, the grade's clocks, port budgets and limits, and release 1.0's die,
+pad ring, pad places, pins and package leads. Its sign-off level is
+``mallee_dsf_125_bist``. The test logic is a third patch,
+``bist/mbist.patch``, applied after the gating patch to a copy of its own
+(``make bist-TARGET``, which is ``make grade-TARGET GATING=registers
+BIST=march``), and its testbench changes are the patch
+``bist/bench.patch`` on the same copy. With the self-test variable empty,
+every release before it builds as released. The register, its frames and
+the production test sequence are given in the mallee-DSF interface, section
+5.4.
+
+21.1 Register
+-------------
+
+BIST is at ring address 5, in ring_clk, and is reset by rst_n. Its bits are
+listed below.
+
+.. table:: BIST register
+
+   ====== ============ =========== ================================================
+   Bits   Name         Access      Function
+   ====== ============ =========== ================================================
+   0      START / BUSY write, read write 1: start the test, if no run is active or
+                                   pending, SRST is 0 and BUSY is 0; read: 1 from
+                                   the accepted START to the end of the test
+   1      DONE         read        1 from the end of a completed test until the
+                                   next accepted START, SRST or rst_n
+   2      FAIL         read        OR of BANKFAIL
+   3      INVERT       read, write taken by each write while BUSY is 0; the
+                                   compare expects the complement of every word
+   15:8   BANKFAIL     read        bit 8 + b: bank b failed in the last completed
+                                   test
+   ====== ============ =========== ================================================
+
+BUSY is the ring's own state. It is set by the accepted START and cleared by
+the core's end-of-test report or by SRST. The report is a toggle of the
+sequencer, reset by rst_n alone as every event source is (section 10), and
+it crosses in two to three ring cycles. The ring takes it only while BUSY is
+1 and SRST is 0, so a report that is still crossing when SRST clears BUSY
+sets nothing. While SRST is 1, BUSY, DONE, FAIL and BANKFAIL are held at 0,
+and the core reset stops the test at once. The bank fail flags are held from
+the last compare, five core cycles before the report leaves the sequencer,
+and are taken into BANKFAIL on the synchronized report. INVERT is taken into
+core_clk on the synchronized START, as SETS is. A write while BUSY is 1 has
+no effect, INVERT included, and a CTRL START is refused while BUSY is 1.
+
+Releases 1.1 to 2.1 publish that a frame to an address above 4 passes
+unchanged and a write to it has no effect. In release 2.2 address 5 answers,
+and a write of 0001h there starts a 164 us test that overwrites both buffer
+halves and refuses the next CTRL START until it ends (mallee-DSF interface,
+sections 5.1 and 8). Addresses 6 to 15 still pass unchanged. The function
+does not depend on the banks' contents at START, since the outer encoder
+takes the old parity of a column's first word as zero, so a run after the
+test gives the same track bits as a run after rst_n.
+
+21.2 Test sequence
+------------------
+
+The test is March C- over all 1,024 words of every bank in parallel, not
+only the 696 words a bank uses. Its six elements are up (w0), up (r0, w1),
+up (r1, w0), down (r0, w1), down (r1, w0) and up (r0), ten operations a
+word. The sequence runs twice. Pass 0 has a solid background, in which a
+value of 0 is a word of zeros. Pass 1 has a checkerboard background, in which
+the odd bits take the complement of the even bits. The background is the
+sequencer's pass bit itself, so a fault that holds it also changes the
+number of operations.
+
+The cycles of a test are listed below, counted in core cycles from the edge
+that takes the synchronized START (edge 0). One operation is issued a cycle.
+
+.. table:: Test timing in core cycles
+
+   ===================================== ========== =========================
+   Phase                                 Cycles     Edges
+   ===================================== ========== =========================
+   lead-in, A_BIST_EN raised, no access  4          0 to 4
+   operations, 2 passes x 10,240         20,480     5 to 20,484 (sequencer)
+   last operation at the macro's pins    --         20,485 to 20,486
+   last compare into the fail flag       --         20,488
+   A_BIST_EN dropped at the engines      --         20,490
+   end-of-test report                    --         20,493
+   ===================================== ========== =========================
+
+The test takes 20,493 core cycles from START to its report, 163.9 us at
+8.0 ns. START reaches the core in two to three core cycles and the report
+reaches the ring in two to three ring cycles, so BUSY lasts about 164 us.
+The unit tests of section 21.5 count the cycles and the operations.
+
+21.3 Structure
+--------------
+
+The test logic is listed below, with the cells of the first synthesis
+against the estimate of the plan.
+
+.. table:: Test logic
+
+   ==================== ================================ ====================================== ======== ==========
+   Unit                 Instance                         Function                               Estimate Synthesis
+   ==================== ================================ ====================================== ======== ==========
+   mbist_seq            ``u_mbist_seq``                  element, operation, address and pass   300      see below
+                                                         counters, broadcast registers
+   mbist_bank           ``g_mbist[b].u_engine``          broadcast register at the macro's      130 each 109 each
+                                                         BIST pins, compare and fail flag
+   ring_slave additions ``u_ring.bist_*``                BIST register, START and report        100      see below
+                                                         crossings
+   clk_gate             ``u_mbist_gate``                 one gate on every test register in     1        1
+                                                         core_clk
+   ==================== ================================ ====================================== ======== ==========
+
+The first synthesis (run 023) gives 25,884 cells against release 2.1's
+24,723 in the same report, 1,161 more against an estimate of about 1,500. The
+floorplan places 109 cells with each bank, 21 of them registers, and the
+sequencer, the ring additions and the gate take the other 289. Synthesis
+merges the compare's exclusive-ORs with the first level of its OR tree.
+
+The sequencer sits in the central column beside the crossbar. It broadcasts
+20 signals to every bank: A_BIST_EN, a clear of the fail flags, MEN, WEN,
+REN, the 10-bit address, the write value of the even and of the odd bits,
+and, two cycles after each read, the compare enable and the expected value
+of the even and of the odd bits. Each engine registers the broadcast once,
+so each long wire has a whole cycle, and its registers drive the macro's
+BIST pins. A_BIST_DIN takes the two pattern nets, bit 2k from the even net
+and bit 2k+1 from the odd net. A_BIST_BM is tied high, as A_BM is, because
+the macro writes only the bits whose mask is 1. A_BIST_CLK is on the
+macro's A_CLK net: the Liberty gives A_DOUT an arc from A_CLK alone and gives
+A_BIST_EN no timing check, so with one clock the read is timed by the
+functional arc, and the macro's internal clock switch sees one waveform on
+both inputs.
+
+A read returns through the bank's read-data register on its delayed leaf
+(section 19.4). The engine's registered read enable joins the request
+register's read enable ahead of ``read_load_enable`` (section 20.1), so the
+read-data gate opens at the edge after the macro takes a BIST read, on the
+same one-cycle register path as a functional read. The compare, 64
+exclusive-ORs and an OR tree into one sticky fail flag, runs from those
+registers beside the macro and sends one wire a bank back to the ring.
+
+Every test register in core_clk is clocked through ``u_mbist_gate``, whose
+enable is START or the sequencer's running flag, so the test costs no clock
+power outside a test. The gate's test enable is on scan_en. The running flag,
+the report toggle and the START synchronizer stay on the free clock, since
+they open the gate. A_BIST_EN is the engine's register ANDed with the
+inverses of scan_en and test_mode, so it is 0 in shift and capture, and the
+test modes see release 2.1's macros. The test registers are scan registers
+in the chains.
+
+21.4 Requests that meet
+-----------------------
+
+The outcomes where a test request meets another request are those of the
+mallee-DSF interface, section 7. A BIST START and a CTRL START cannot meet,
+because each is one frame and the first one accepted refuses the other. SRST
+that meets the end of a test always wins: a report that arrives after SRST,
+or at the edge where SRST acts, leaves DONE, FAIL and BANKFAIL at 0 (finding
+R19 of the design review). rst_n in mid-test returns every BIST bit to 0,
+INVERT included.
+
+21.5 Verification
+-----------------
+
+The sign-off bench may not reach inside the design, and its kit SRAM model
+has no faults, so a fault in an array is tested by the project's unit test
+of the engine and sequencer, ``tests/unit_mbist_tb.sv`` with
+``tests/sram_fault_model.sv`` (``make bist-unit-tests``). It runs the copy's
+sequencer, clock gate and eight engines against eight behavioural macros,
+with each bank's read-data register loaded through its own gate from the
+engine's read enable, as in the crossbar's bank channel. One fault at a time
+is injected into one bank. The cases are listed below, each in words a bank
+uses and in words it does not. A bank uses 696 of its 1,024 words, at
+addresses of the form {half, row, column[5:3]} in 0 to 383 and 512 to 895,
+and the test takes the used or unused class of each case from that map.
+
+.. table:: Fault cases of the unit test
+
+   ==================================== ======================================================
+   Fault                                Cases
+   ==================================== ======================================================
+   none                                 fault-free array; INVERT; INVERT, then a clean test
+   stuck-at 0, stuck-at 1               one bit of one word, used and unused
+   transition                           a bit that cannot rise, a bit that cannot fall
+   coupling on any write                aggressor below and above the victim
+   inversion coupling                   aggressor rising and falling, below and above
+   idempotent coupling                  aggressor rising or falling forcing 0 or 1, below and
+                                        above, and within one word
+   address decoder                      an address that reaches another word (used to unused,
+                                        used to used, unused to used), two addresses that
+                                        reach one word
+   compare bits                         a stuck-at in all eight banks at bit k, k = 0 to 7 of
+                                        each byte, so every compare bit is set once
+   ==================================== ======================================================
+
+Each of the 40 cases sets only the faulty bank's flag, a fault-free array
+passes every bank, INVERT fails every bank, and the next START clears the
+flags, in Verilator from zero, in Verilator from random registers and in the
+project's simulator (120 runs). The harness also checks 20,480 operations a
+bank (10,240 writes and 10,240 reads), the address order of each element, the
+background of each pass, that every fail flag rises two edges after a read,
+and the cycle count of section 21.2. The runner builds six broken copies of
+the engine or sequencer, and each is caught by the fail flags of the cases
+listed below.
+
+.. table:: Broken copies and the cases that catch them
+
+   ================================== =============================================
+   Broken copy                        Caught by
+   ================================== =============================================
+   compare bit 21 held at 0           stuck-at 0 in a used word, compare bits 2
+   even and odd expected bits swapped 29 cases, the fault-free array among them
+   fail flag not sticky               every case with a fault or INVERT
+   element 3 held up                  idempotent coupling, rising, forcing 0 from
+                                      below and forcing 1 from above
+   element 4 held up                  idempotent coupling, falling, forcing 0 from
+                                      above and forcing 1 from below
+   background held solid              the two coupling cases within one word
+   ================================== =============================================
+
+The three sequence faults are caught by no other case's flags, and a
+fault-free bench cannot see them, which is why the unit test holds faulty
+arrays (finding R20). The harness's own order and background checks catch
+each of them in every case.
+
+21.6 Layout
+-----------
+
+Release 2.2 is laid out by release 2.1's steps with the test logic in place.
+The floorplan puts each bank engine's registers in its bank's channel strip,
+and those that meet a macro pin are fixed at the pins they drive, found by
+query as the request registers are. Only the registers carry the engine's
+name in the netlist, so its compare and the gate ahead of A_BIST_EN join the
+bank by connection. The sequencer and the test clock gate sit in the central
+column. Each channel holds 254 cells against 145 in release 2.1.
+
+The paths of the test at the first placement are listed below against the
+estimates of the plan, at the slow corner with ideal clocks (run 023).
+
+.. table:: Test paths at the first placement, slow corner (run 023)
+
+   ====================================== ========== ========== ========
+   Path                                   Estimate   Placement  Slack
+   ====================================== ========== ========== ========
+   sequencer to the engine registers      about 2 ns 1.88 to    +3.79 ns
+                                                     3.36 ns
+   engine registers to the BIST pins      local      0.56 to    +6.54 ns
+                                                     1.82 ns
+   read-data registers to the fail flag   about 1.5  2.98 ns    +4.33 ns
+                                          ns
+   engine read enable to                  --         1.75 ns    +5.47 ns
+   ``read_load_enable``
+   ====================================== ========== ========== ========
+
+The two longer paths have a plain cause with room to spare. The broadcast to
+the far banks is carried by pairs of small inverters that placement repair
+leaves unsized at its slack, and the compare gathers 64 bits spread along
+the 780 um edge of the macro. Neither was changed. All the test paths are in
+func mode and are closed with the rest.
+
+The check after the tree still finds every read-data register behind its
+bank's gate, with three or four buffer and delay cells below it. The chains
+take the test registers: 16 chains of 520 or 521 registers, with 236 lockup
+latches over 79 clock branches, against 232 and 78 in release 2.1, since the
+test gate is a clock branch of its own. The final layout holds 38,595 cells
+and 873,331 um2 of cell area at 56.8% utilization, inside the floorplan
+check's band of 56 +/- 3%. Global routing ends with two overflow edges and
+detailed routing with no violation. Sign-off times setup at +0.363 ns and
+hold at +0.131 ns over every mode and corner (run 023).

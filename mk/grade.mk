@@ -90,7 +90,20 @@ grade-unit-tests:
 	@echo "the self-test unit test runs on release 2.2's copy: make bist-unit-tests"; exit 1
 endif
 
-.PHONY: grade-unit-tests
+# Power and static drop of release 2.2 during its self-test (specification
+# 21.7): the bench run that holds the passing test, over the test's window,
+# with the macros' access energy that sign-off's power leaves out added to
+# each macro
+ifneq ($(BIST),)
+grade-test-power: grade-gds
+	cd $(GRADE_TREE) && $(SIGNOFF) run signoff/mallee_dsf_125_bist_test.toml --only power,ir \
+	    --out $(CURDIR)/build/signoff_test_power
+else
+grade-test-power:
+	@echo "the self-test's power runs on release 2.2's copy: make bist-test-power"; exit 1
+endif
+
+.PHONY: grade-unit-tests grade-test-power
 
 # Early sign-off of the grade's placed layout
 grade-early: grade-place
