@@ -1684,3 +1684,188 @@ and 873,331 um2 of cell area at 56.8% utilization, inside the floorplan
 check's band of 56 +/- 3%. Global routing ends with two overflow edges and
 detailed routing with no violation. Sign-off times setup at +0.363 ns and
 hold at +0.131 ns over every mode and corner (run 023).
+
+21.7 Power
+----------
+
+21.7.1 At the workload
+^^^^^^^^^^^^^^^^^^^^^^
+
+With the test logic idle behind its gate, sign-off's power of release 2.2 at
+the workload is listed below against release 2.1's at the same activity.
+
+.. table:: Sign-off's power at the workload, mW
+
+   ============== ============= ============= ========
+   Part           Release 2.1   Release 2.2   Change
+                  (run 021)     (run 023)
+   ============== ============= ============= ========
+   total          116.96        117.81        +0.85
+   sequential     26.94         27.06         +0.12
+   clock tree     7.78          8.16          +0.38
+   macros         12.56         12.52         -0.04
+   combinational  9.14          9.52          +0.38
+   pads           60.54         60.54         0.00
+   ============== ============= ============= ========
+
+The test registers hold their reset values outside a test, so they add only
+their leakage and the clock up to their gate. The clock tree grows by the
+gate's branch and the eight A_BIST_CLK pins on the A_CLK nets. The static
+drop at the workload is 4.23 mV, 0.35% of the supply (run 023).
+
+21.7.2 Macro access power
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The macro's Liberty charges each access to the rising edge of its clock pin,
+with an energy chosen by when-conditions on A_MEN, A_WEN and A_REN.
+A_BIST_CLK carries the same table under the same conditions on A_BIST_MEN,
+A_BIST_WEN and A_BIST_REN, and no condition holds A_BIST_EN. The energies at
+the typical corner (1.2 V, 25 C), the only corner of the macro's power model,
+are listed below.
+
+.. table:: Clock-pin energy of the macro, typical corner
+
+   ===== ===== ===== =========== ==========================
+   MEN   WEN   REN   Energy, pJ  Operation
+   ===== ===== ===== =========== ==========================
+   1     1     0     110.92      write
+   1     0     1     91.83       read
+   1     1     1     118.11      not issued by the design
+   1     0     0     0           selected, no operation
+   0     1     0     0.50        not issued by the design
+   0     0     1     0.44        not issued by the design
+   0     1     1     2.11        not issued by the design
+   0     0     0     0           idle
+   ===== ===== ===== =========== ==========================
+
+The falling edge carries no energy, and the leakage is 0.79 uW a macro. The
+address, data and mask pins have an energy of their own for each toggle,
+whether A_MEN is high or not.
+
+The bank request register raises A_WEN or A_REN only together with A_MEN,
+and never both in one cycle (section 5, and section 21.3 for the BIST port). A bank therefore writes in P(WEN)
+of the cycles and reads in P(REN), and P(MEN) = P(WEN) + P(REN). Sign-off's
+power takes each pin's duty over the activity window and multiplies the
+duties in each condition as if the pins were independent. A write is then
+charged in P(MEN) P(WEN) (1 - P(REN)) of the cycles and a read in
+P(MEN) (1 - P(WEN)) P(REN), and the energies that the design never issues
+are added at the products of their conditions. At release 2.1's duties of
+0.348, 0.174 and 0.174, a write is charged in 5.00% of the cycles where the
+bank writes in 17.40%. Each macro is charged 11.52 pJ a cycle (5.55 pJ for
+writes, 1.25 pJ for a write and read together, 4.59 pJ for reads and
+0.13 pJ unselected), where the Liberty gives 35.28 pJ (19.30 pJ for writes
+and 15.98 pJ for reads). Recomputed in this way from the activity of
+run 021, the internal power of each of the 32 macro instances of the four
+levels agrees with sign-off's within 1 nW.
+
+The macro figures of each release are listed below. Sign-off's figures are
+those of run 021, whose workload run lasts 448.1 us at 10 ns and 360.0 us at
+8.0 ns (44,810 and 44,996 core cycles). The access-based figure is the
+energy per write and per read times the writes and reads a second at the
+same duties, with the leakage. The energy not counted is the access-based
+clock-pin energy less sign-off's. All figures are for the eight macros.
+
+.. table:: Macro power at the workload, eight macros, typical corner (run 021)
+
+   ======= ======= =================== ========= ========= ============ =========
+   Release Core    Duty of MEN, WEN,   Sign-off, Sign-off, Access-based Not
+           period  REN                 macros    clock pin              counted
+   ======= ======= =================== ========= ========= ============ =========
+   1.0     10 ns   0.349, 0.175, 0.175 11.98 mW  9.29 mW   28.35 mW     19.06 mW
+   1.1     10 ns   0.349, 0.175, 0.175 11.98 mW  9.29 mW   28.35 mW     19.06 mW
+   2.0     8.0 ns  0.348, 0.174, 0.174 14.92 mW  11.52 mW  35.29 mW     23.77 mW
+   2.1     8.0 ns  0.348, 0.174, 0.174 12.56 mW  11.52 mW  35.29 mW     23.77 mW
+   ======= ======= =================== ========= ========= ============ =========
+
+Sign-off's clock-pin figure is 0.33 of the access energy in every release.
+Its macro figure also holds the toggle power of the address, data and mask
+pins, which the Liberty charges apart from the access and which sign-off
+takes from the toggles of each pin: 2.68 mW in releases 1.0 and 1.1,
+3.33 mW in release 2.0 and 0.98 mW in release 2.1, whose request data
+registers hold between accesses. The macro figure is therefore 0.42 of the
+access-based one in releases 1.0 to 2.0 and 0.36 in release 2.1.
+
+With the energy not counted added to sign-off's figure, the chip draws the
+power below at the workload.
+
+.. table:: Chip power at the workload, typical corner (run 021)
+
+   ======= ============ ========================
+   Release Sign-off     With the energy not
+                        counted
+   ======= ============ ========================
+   1.0     102.47 mW    121.53 mW
+   1.1     102.48 mW    121.53 mW
+   2.0     128.56 mW    152.33 mW
+   2.1     116.96 mW    140.73 mW
+   ======= ============ ========================
+
+The released figures and sign-off configurations are not changed, and every
+other power figure of a release in this specification is sign-off's.
+Release 2.1's goal of 120.0 mW (section 20.4) is met on sign-off's figure,
+not on the one with the energy not counted. The static drop has not been
+recomputed with the added energy for any release. All these figures rest on
+the SRAM's typical-only power model and are estimates.
+
+21.7.3 Addition for the test
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+In the test every bank makes one access each core cycle through its BIST
+port, 10,240 writes and 10,240 reads in 20,480 operation cycles at 8.0 ns.
+A_BIST_MEN is low in the lead-in and tail cycles, and the test takes
+20,493 cycles from the core edge that takes START to the end-of-test report
+(mallee-DSF interface, section 5.4). A_BIST_CLK is on the A_CLK net, so
+both clock pins toggle every cycle. A_MEN, A_WEN and A_REN stay low, since a
+START is refused while a run is active, and A_CLK meets its idle condition
+at 0 pJ. The access energy therefore lies on A_BIST_CLK alone. Note that the
+Liberty has no condition on A_BIST_EN, and would charge both clock pins in a
+cycle in which both ports were enabled.
+
+Over the operation cycles the duties of A_BIST_MEN, A_BIST_WEN and
+A_BIST_REN are 1, 0.5 and 0.5. The Liberty's energy a cycle and sign-off's
+charge at those duties are as follows.
+
+::
+
+   Liberty      (10,240 x 110.92 + 10,240 x 91.83) / 20,480   = 101.37 pJ
+   sign-off     1 x 0.5 x 0.5 x (110.92 + 118.11 + 91.83)      =  80.21 pJ
+   difference                                                  =  21.16 pJ
+
+At 125 MHz a macro draws 12.67 mW by the Liberty (101.4 mW for the eight
+banks), and sign-off counts 10.03 mW (80.2 mW), so 2.645 mW a macro is not
+counted. With A_BIST_MEN always high the product keeps the enable, and the
+only error left is that writes and reads, each in half of the cycles and
+never together, are taken as independent. A quarter of the cycles is then
+charged as writes, a quarter as reads and a quarter at the write-and-read
+energy of 118.11 pJ. Sign-off thus counts 79% of the test's access energy,
+against 33% at the workload.
+
+The test's configuration adds 2.65 mW to each macro instance through its
+macro power setting (macro_mw), 21.2 mW for the chip. Lead-in and tail
+cycles inside the power window lower the access energy and sign-off's charge
+alike, so the difference hardly moves. It is 2.645 mW over the operation
+cycles alone, 2.648 mW over the 20,493 cycles from START to the report and
+2.649 mW over 20,500 cycles, so 2.65 mW is within 0.005 mW of it for any
+window that holds every operation cycle and at most 20 other cycles.
+
+The test's run checks the setting. For a window of N core cycles at the
+frequency f, in which each bank makes N_w writes and N_r reads, and with the
+duties m, w and r of A_BIST_MEN, A_BIST_WEN and A_BIST_REN and m', w' and r'
+of A_MEN, A_WEN and A_REN over that window, the setting is given below.
+
+::
+
+   macro_mw   = f x ((N_w x E_w + N_r x E_r) / N - S(m, w, r) - S(m', w', r'))
+
+   S(m, w, r) = E_w m w (1 - r) + E_wr m w r + E_r m (1 - w) r
+              + E_uw (1 - m) w (1 - r) + E_ur (1 - m) (1 - w) r
+              + E_ub (1 - m) w r
+
+The energies are those of the table above (E_w 110.92, E_r 91.83, E_wr
+118.11, E_uw 0.50, E_ur 0.44 and E_ub 2.11 pJ), and f is in GHz for a
+result in mW. The term f (S(m, w, r) + S(m', w', r')) is sign-off's
+clock-pin power of one macro. It must equal that macro's internal power in
+the test's run without the setting, less the power of its address, data and
+mask pins (each pin's toggles a second times the mean of its rise and fall
+energy, weighted by the duty of its condition). The test's run, and its static drop with the
+setting, have not been made yet.
