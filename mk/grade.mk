@@ -45,7 +45,7 @@ grade-tree:
 	$(call patched_copy,$(GRADE_TREE))
 	$(if $(GATING),patch -s -p1 -d $(GRADE_TREE) < $(GATING_PATCH))
 	$(if $(BIST),patch -s -p1 -d $(GRADE_TREE) < $(BIST_PATCH))
-	$(if $(BIST),$(if $(wildcard $(BIST_BENCH)),patch -s -p1 -d $(GRADE_TREE) < $(BIST_BENCH)))
+	$(if $(BIST),patch -s -p1 -d $(GRADE_TREE) < $(BIST_BENCH))
 
 # Stages of the grade, each made in the copy
 GRADE_STAGES := synth equiv floorplan pdn scan place cts route eco finish gds pnr-picture
