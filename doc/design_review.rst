@@ -13,7 +13,8 @@ faults that they could show with a failing case. A second reading of the same
 kind added R12 and R13, and the project's own runs found R14 to R17 once
 the RTL was written. A later reading of the plan's section on the 125 MHz
 grade added R18 to R21, and a reading of its section on register clock
-gating added R22 to R24. The findings are listed below with the fix and the
+gating added R22 to R24, and a reading of its section on the bank self-test
+added R25 to R29. The findings are listed below with the fix and the
 test or run that covers each. Section numbers refer to mallee-DSF
 specification and mallee-DSF interface.
 
@@ -181,6 +182,37 @@ specification and mallee-DSF interface.
         for those toggles whether A_MEN is high           alone (specification 20.4).
         or not, about 2.5 mW that the sum leaves
         out.
+
+   R25  SRST that meets the end of a test: the   medium   BUSY is the ring's own state, and the  bench runs softreset (SRST
+        end-of-test report, whose source is               ring takes the report only while BUSY  at each of the four ring
+        reset by rst_n alone, is still crossing           is 1 and SRST is 0; while SRST is 1    edges around the report)
+        when SRST clears BUSY, and sets DONE,             every BIST bit but INVERT is held at 0 and rst_n (rst_n swept over
+        FAIL and BANKFAIL after the soft reset.           (specification 21.1, 21.4).            the START crossing), each
+                                                                                                 followed by a BIST read
+
+   R26  Mutants of the test logic that show      medium   The background is the pass bit, so its sign-off's mutants on the
+        only with a faulty array (a compare bit           fault changes the operation count;     copy; the unit test with
+        held at 0, the background held solid,             the unit test holds faulty arrays and  stuck-at, transition,
+        an element's direction held up)                   broken copies; the draw is taken on    coupling and address faults
+        survive the bench on the kit's                    the patched copy, with the compare in  and six broken copies
+        fault-free model.                                 it (specification 21.5).
+
+   R27  The test's macro power was put at        low      The test's power is taken from the     sign-off's power and drop on
+        twice the workload's. By the energy per           energy per access, and its drop is     the test's bench run and
+        access the eight banks draw about 100             measured on the test's own activity    window with the per-macro
+        mW in the test, and sign-off's power              with 2.65 mW a macro added; every      addition, within 3%
+        counts about a third of the workload's            release's undercount is stated
+        access energy.                                    (specification 21.7).
+
+   R28  A_BIST_BM stayed tied low, so no BIST    low      A_BIST_BM is tied high, as A_BM is     the bench's passing test on
+        write lands and every bank fails the              (specification 21.3).                  the patched RTL and on both
+        passing test.                                                                            netlists
+
+   R29  Releases 1.1 to 2.1 publish that a frame low      The change is stated in the            the bench's ring run reads
+        to an address above 4 passes unchanged;           interface's register and speed-grade   and writes address 5 and
+        a write of 0001h to address 5 now                 sections and in the integration notes  sees 6 to 15 pass; the
+        starts a 164 us test that overwrites the          (interface 5.1, 5.2 and 8,             document check
+        buffer and blocks the next START.                 integration 13.1).
    ==== ======================================== ======== ====================================== ============================
 
 For R1 to R17 the covering test or run was run on the layout of the hold
