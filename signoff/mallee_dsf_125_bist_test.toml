@@ -14,7 +14,7 @@ include = "signoff/mallee_dsf_125_bist.toml"
 name    = "mallee_dsf_125_bist_test"
 
 [power]
-workload = "test=softreset +seed=8"
+workload = "test=softreset,seed=8"
 from_ns  = "bist_start_ns"
 to_ns    = "bist_end_ns"
 macro_mw.RM_IHPSG13_1P_1024x64_c2_bm_bist = 2.65
