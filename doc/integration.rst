@@ -552,8 +552,8 @@ of the macro's when-conditions at the product of the enables' separate
 duties, where a write or a read needs only its own enable, and so counts
 about a third of the access energy at the workload (mallee-DSF
 specification, section 21.7). The macro figures are listed below, for the
-eight macros at the workload, from the activity of run 021 and the Liberty's
-110.9 pJ a write and 91.8 pJ a read.
+eight macros at the workload, from the activity of run 021 (run 023 for
+release 2.2) and the Liberty's 110.9 pJ a write and 91.8 pJ a read.
 
 .. table:: SRAM power at the workload, sign-off's and by the energy per access
 
@@ -564,6 +564,7 @@ eight macros at the workload, from the activity of run 021 and the Liberty's
    1.0 and 1.1      11.98 mW       28.35 mW       19.06 mW     121.5 mW
    2.0              14.92 mW       35.29 mW       23.77 mW     152.3 mW
    2.1              12.56 mW       35.29 mW       23.77 mW     140.7 mW
+   2.2              12.52 mW       35.29 mW       23.77 mW     141.6 mW
    ================ ============== ============== ============ ==============
 
 The released figures and configurations are kept, and a supply or package

@@ -1759,13 +1759,14 @@ run 021, the internal power of each of the 32 macro instances of the four
 levels agrees with sign-off's within 1 nW.
 
 The macro figures of each release are listed below. Sign-off's figures are
-those of run 021, whose workload run lasts 448.1 us at 10 ns and 360.0 us at
+those of run 021 for releases 1.0 to 2.1 and of run 023 for release 2.2,
+whose workload run lasts 448.1 us at 10 ns and 360.0 us at
 8.0 ns (44,810 and 44,996 core cycles). The access-based figure is the
 energy per write and per read times the writes and reads a second at the
 same duties, with the leakage. The energy not counted is the access-based
 clock-pin energy less sign-off's. All figures are for the eight macros.
 
-.. table:: Macro power at the workload, eight macros, typical corner (run 021)
+.. table:: Macro power at the workload, eight macros, typical corner (runs 021 and 023)
 
    ======= ======= =================== ========= ========= ============ =========
    Release Core    Duty of MEN, WEN,   Sign-off, Sign-off, Access-based Not
@@ -1775,6 +1776,7 @@ clock-pin energy less sign-off's. All figures are for the eight macros.
    1.1     10 ns   0.349, 0.175, 0.175 11.98 mW  9.29 mW   28.35 mW     19.06 mW
    2.0     8.0 ns  0.348, 0.174, 0.174 14.92 mW  11.52 mW  35.29 mW     23.77 mW
    2.1     8.0 ns  0.348, 0.174, 0.174 12.56 mW  11.52 mW  35.29 mW     23.77 mW
+   2.2     8.0 ns  0.348, 0.174, 0.174 12.52 mW  11.52 mW  35.29 mW     23.77 mW
    ======= ======= =================== ========= ========= ============ =========
 
 Sign-off's clock-pin figure is 0.33 of the access energy in every release.
@@ -1782,13 +1784,15 @@ Its macro figure also holds the toggle power of the address, data and mask
 pins, which the Liberty charges apart from the access and which sign-off
 takes from the toggles of each pin: 2.68 mW in releases 1.0 and 1.1,
 3.33 mW in release 2.0 and 0.98 mW in release 2.1, whose request data
-registers hold between accesses. The macro figure is therefore 0.42 of the
-access-based one in releases 1.0 to 2.0 and 0.36 in release 2.1.
+registers hold between accesses, and 0.98 mW in release 2.2, whose BIST
+pins hold their reset values at the workload. The macro figure is therefore
+0.42 of the access-based one in releases 1.0 to 2.0 and 0.36 in releases 2.1
+and 2.2.
 
 With the energy not counted added to sign-off's figure, the chip draws the
 power below at the workload.
 
-.. table:: Chip power at the workload, typical corner (run 021)
+.. table:: Chip power at the workload, typical corner (runs 021 and 023)
 
    ======= ============ ========================
    Release Sign-off     With the energy not
@@ -1798,6 +1802,7 @@ power below at the workload.
    1.1     102.48 mW    121.53 mW
    2.0     128.56 mW    152.33 mW
    2.1     116.96 mW    140.73 mW
+   2.2     117.81 mW    141.57 mW
    ======= ============ ========================
 
 The released figures and sign-off configurations are not changed, and every
