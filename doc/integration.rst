@@ -728,7 +728,11 @@ What differs for integration is listed below.
   2.1 do not apply. The macros' BIST port is disabled while test_mode or
   scan_en is 1, so the test modes see release 2.1's macros.
 - Power. At the workload the test logic is idle behind its clock gate, and
-  sign-off gives 117.81 mW against release 2.1's 116.96 mW (run 023).
+  sign-off gives 117.81 mW against release 2.1's 116.96 mW (run 023). In
+  the test every macro is accessed every cycle: sign-off gives 143.70 mW
+  with the access energy that it leaves out added, 109.81 mW of it in the
+  macros, and a static drop of 6.80 mV, 0.57% of the supply (run 023,
+  mallee-DSF specification, section 21.7.4).
 - Timing models. The macros' A_BIST_CLK is on their A_CLK net and their BIST
   inputs are timed, so release 2.2's timing models and SPEF replace release
   2.1's in any top-level analysis.

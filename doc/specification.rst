@@ -1872,5 +1872,36 @@ result in mW. The term f (S(m, w, r) + S(m', w', r')) is sign-off's
 clock-pin power of one macro. It must equal that macro's internal power in
 the test's run without the setting, less the power of its address, data and
 mask pins (each pin's toggles a second times the mean of its rise and fall
-energy, weighted by the duty of its condition). The test's run, and its static drop with the
-setting, have not been made yet.
+energy, weighted by the duty of its condition).
+
+21.7.4 Power and drop in the test
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``signoff/mallee_dsf_125_bist_test.toml`` is release 2.2's configuration with
+the softreset run as the power workload and its passing test as the window,
+from the edge where START acts (1,750,316 ns) to the last edge at which BUSY
+still reads 1 (1,914,336 ns), 164,020 ns or about 20,503 core cycles, with 2.65 mW
+added to each macro (``make bist-test-power``). Its power and drop on the
+layout of run 023 are listed below.
+
+.. table:: Power and static drop in the test, typical corner (run 023)
+
+   =================== ============= ==============
+   Figure              Workload      Test
+   =================== ============= ==============
+   total               117.81 mW     143.70 mW
+   macros              12.52 mW      109.81 mW
+   sequential          27.06 mW      9.30 mW
+   clock tree          8.16 mW       6.69 mW
+   combinational       9.52 mW       1.98 mW
+   pads                60.54 mW      15.91 mW
+   static drop         4.23 mV,      6.80 mV,
+                       0.35%         0.57%
+   =================== ============= ==============
+
+Each macro is charged 11.08 mW by sign-off in the test, 10.02 mW of it at
+A_BIST_CLK as section 21.7.3 predicts and the rest at the toggling BIST
+data pins, and 13.73 mW with the addition. The drop stays within the limit
+of 3% with a wide margin, and the current gathers at the macros as the plan
+expected. The pads draw less than at the workload, since no track toggles
+in the test and only trk_clk drives its 10 pF.
