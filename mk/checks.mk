@@ -55,6 +55,18 @@ power-groups:
 	$(PYTHON) checks/power_groups.py --signoff $(SIGNOFF_OUT) --netlist $(CHECK_NETLIST) \
 	    --output build/reports/power_groups.txt
 
+# SRAM access energy against sign-off's macro power (specification 21.7), on
+# the sign-off runs of every level that has one
+MACRO_POWER_LEVELS := mallee_dsf mallee_dsf_fault_mask mallee_dsf_125 mallee_dsf_125_lp mallee_dsf_125_bist
+MACRO_POWER_RUNS   ?= $(wildcard $(addprefix build/signoff/,$(MACRO_POWER_LEVELS)))
+MACRO_POWER_CYCLES ?= 20493 20500
+
+macro-power:
+	@test -n "$(strip $(MACRO_POWER_RUNS))" || { echo "macro-power: no sign-off run of $(MACRO_POWER_LEVELS)"; exit 1; }
+	@mkdir -p build/reports
+	$(PYTHON) checks/macro_power.py $(addprefix --run ,$(MACRO_POWER_RUNS)) --test-cycles $(MACRO_POWER_CYCLES) \
+	    --output build/reports/macro_power.txt
+
 # Release 2.1: the read-data gates, on the final layout
 check-read-gate:
 	$(PYTHON) checks/check_read_gate.py --def $(CHECK_DEF) --lef-dir $(CHECK_LEF_DIR)
@@ -72,7 +84,7 @@ test-checks:
 	@mkdir -p $(CHECKS_DIR)
 	SIM_COMMAND="$(SIM_RUN)" VERILATOR="$(VERILATOR)" $(PYTHON) -m pytest -q --basetemp=$(CHECKS_DIR)/pytest \
 	    checks/test_scan_shift.py checks/test_reset_x.py checks/test_grid_current.py checks/test_read_path_table.py \
-	    checks/test_slits.py checks/test_check_docs.py checks/test_check_read_gate.py
+	    checks/test_slits.py checks/test_check_docs.py checks/test_check_read_gate.py checks/test_macro_power.py
 
 .PHONY: check-scan check-reset check-grid check-floorplan-final read-path-table check-read-gate checks test-checks \
-        doc-check power-groups
+        doc-check power-groups macro-power
