@@ -1786,8 +1786,11 @@ takes from the toggles of each pin: 2.68 mW in releases 1.0 and 1.1,
 3.33 mW in release 2.0 and 0.98 mW in release 2.1, whose request data
 registers hold between accesses, and 0.98 mW in release 2.2, whose BIST
 pins hold their reset values at the workload. The macro figure is therefore
-0.42 of the access-based one in releases 1.0 to 2.0 and 0.36 in releases 2.1
-and 2.2.
+0.42 of the access-based one in releases 1.0 to 2.0, 0.36 in release 2.1 and
+0.35 in release 2.2. ``make macro-power`` (``checks/macro_power.py``)
+computes every figure of this section from the sign-off runs' per-instance
+power and activity and the Liberty, and stops if its recomputation of a
+macro's internal power differs from sign-off's by more than 1 nW.
 
 With the energy not counted added to sign-off's figure, the chip draws the
 power below at the workload.
@@ -1899,7 +1902,7 @@ layout of run 023 are listed below.
                        0.35%         0.57%
    =================== ============= ==============
 
-Each macro is charged 11.08 mW by sign-off in the test, 10.02 mW of it at
+Each macro is charged 11.08 mW by sign-off in the test, 10.01 mW of it at
 A_BIST_CLK as section 21.7.3 predicts and the rest at the toggling BIST
 data pins, and 13.73 mW with the addition. The drop stays within the limit
 of 3% with a wide margin, and the current gathers at the macros as the plan
