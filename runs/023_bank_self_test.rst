@@ -112,9 +112,40 @@ and in the project's simulator, and the six broken copies, each caught by
 the cases listed there. The test took 20,493 core cycles from the edge that
 takes START to the end-of-test report, with 20,480 operations a bank.
 
-6. Not checked here
-===================
+6. DRC and the self-test's power
+================================
 
-DRC ran on its own after this record's layout checks, and the self-test's
-power ran in its own configuration (specification, section 21.7), both on
-this layout. Their results are in run 024's record with the whole run.
+DRC ran on its own on the same layout and passed, with the seal ring, fill
+and slits.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3630 s
+         note: not counted: 833 markers inside black boxes, where a bond pad
+         meets its I/O cell (Pad.fR_M2 ... Pad.fR_TM2)
+
+``make bist-test-power`` ran power and drop with
+``signoff/mallee_dsf_125_bist_test.toml``: the softreset run's passing test
+as the window, and 2.65 mW added to each macro (specification, section
+21.7.4).
+
+.. code-block:: text
+
+   PASS  power        5 of 5 items passed, 737 s
+         note: activity is counted from 1.75032e+06 to 1.91434e+06 ns of the run's 3.27614e+06
+   PASS  ir           2 of 2 items passed, 879 s
+   drop/VDD 0.5335 % (at most 3), 6.4 mV at u_core.u_bank_2.u_sram (927.92, 1577.11)
+   drop/VSS 0.56633 % (at most 3), 6.8 mV at clkbuf_leaf_2__020_ (1338, 1186.53)
+   figures: power_mw=143.70 macro_power_mw=109.81 pad_power_mw=15.91
+
+Sign-off charges each macro 11.08 mW in the window, and the 2.65 mW setting
+brings the eight to 109.81 mW. ``checks/macro_power.py`` recomputes the
+macros' charge from the window's duties within 1.73 nW a macro, which its
+1 nW limit, set for the workload's figures of about 1.6 mW a macro, does
+not take: at 11 mW a macro the single-precision step of sign-off's figures
+is about 0.93 nW. The script's own reading of the setting and of what is
+left (-0.0002 mW) confirms 2.65 mW.
+
+All groups were run with ``--only`` and their own output folders while the
+layout stood unchanged, so this run holds no whole sign-off of release 2.2.
+That is run 024.
