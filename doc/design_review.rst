@@ -194,7 +194,7 @@ specification and mallee-DSF interface.
         only with a faulty array (a compare bit           fault changes the operation count;     copy; the unit test with
         held at 0, the background held solid,             the unit test holds faulty arrays and  stuck-at, transition,
         an element's direction held up)                   broken copies; the draw is taken on    coupling and address faults
-        survive the bench on the kit's                    the patched copy, with the compare in  and six broken copies
+        survive the bench on the kit's                    the patched copy, with the compare in  and eight broken copies
         fault-free model.                                 it (specification 21.5).
 
    R27  The test's macro power was put at        low      The test's power is taken from the     sign-off's power and drop on

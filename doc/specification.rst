@@ -1606,17 +1606,18 @@ and the test takes the used or unused class of each case from that map.
    address decoder                      an address that reaches another word (used to unused,
                                         used to used, unused to used), two addresses that
                                         reach one word
-   compare bits                         a stuck-at in all eight banks at bit k, k = 0 to 7 of
-                                        each byte, so every compare bit is set once
+   compare bits                         a stuck-at in all eight banks at once, in case j = 0
+                                        to 63 at bit 8 (j mod 8) + (b + j div 8) mod 8 of
+                                        bank b, so every compare bit of every bank is set once
    ==================================== ======================================================
 
-Each of the 40 cases sets only the faulty bank's flag, a fault-free array
+Each of the 96 cases sets only the faulty bank's flag, a fault-free array
 passes every bank, INVERT fails every bank, and the next START clears the
 flags, in Verilator from zero, in Verilator from random registers and in the
-project's simulator (120 runs). The harness also checks 20,480 operations a
+project's simulator (288 runs). The harness also checks 20,480 operations a
 bank (10,240 writes and 10,240 reads), the address order of each element, the
 background of each pass, that every fail flag rises two edges after a read,
-and the cycle count of section 21.2. The runner builds six broken copies of
+and the cycle count of section 21.2. The runner builds eight broken copies of
 the engine or sequencer, and each is caught by the fail flags of the cases
 listed below.
 
@@ -1625,8 +1626,14 @@ listed below.
    ================================== =============================================
    Broken copy                        Caught by
    ================================== =============================================
-   compare bit 21 held at 0           stuck-at 0 in a used word, compare bits 2
-   even and odd expected bits swapped 29 cases, the fault-free array among them
+   compare bit 21 held at 0           stuck-at 0 in a used word, compare bits 2,
+                                      10, 18, 26, 34, 42, 50 and 58
+   compare bit 44 held at 0           idempotent coupling, falling, forcing 0 from
+                                      below, and compare bits 5, 13, 21, 29, 37,
+                                      45, 53 and 61
+   compare bit 44 held at 0 in bank   compare bits 61
+   5's engine alone
+   even and odd expected bits swapped 31 cases, the fault-free array among them
    fail flag not sticky               every case with a fault or INVERT
    element 3 held up                  idempotent coupling, rising, forcing 0 from
                                       below and forcing 1 from above
@@ -1637,8 +1644,87 @@ listed below.
 
 The three sequence faults are caught by no other case's flags, and a
 fault-free bench cannot see them, which is why the unit test holds faulty
-arrays (finding R20). The harness's own order and background checks catch
-each of them in every case.
+arrays (finding R26). The harness's own order and background checks catch
+each of them in every case. A compare bit held in one engine alone is seen
+only by a case whose fault in that bank is on that bit alone, so the
+compare-bit cases set each of the 512 compare bits once. The copy for bank 5
+alone takes a parameter that only bank 5's engine in the harness sets.
+
+``make bist-unit-tests`` runs the unit test above and the unit test of the
+gated crossbar, ``tests/unit_bist_xbar_tb.sv``. That test is the crossbar's
+unit test of section 17.2 with release 2.2's ports, self-test reads at
+random, and a check that each bank's read-data register loads the macro's
+word at the second edge after a read and holds it otherwise. The runner
+builds one broken copy of the crossbar, which the test must catch in every
+run.
+
+21.5.1 Surviving mutants of sign-off's draw
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Sign-off's draw on the patched copy (``make bist-function`` at 6c5bde0)
+catches 26 of 30 mutants and 18 of 20 control mutants, over the bars of 85%
+and 70%. Its six survivors are answered as listed below. Mutants 23, 27 and
+104 are the changes of release 1.1's survivors 20, 22 and 100 (section
+17.1) on units whose ports release 2.2 changes. Their harnesses read the
+copy's ports with SELF_TEST defined, which ``tests/run_proofs.py --root``
+does for a tree that holds the self-test. Sign-off's figures take the chip's
+bench only, so it still counts all six as survivors.
+
+.. table:: Survivors of sign-off's draw on release 2.2
+
+   ====== ============================================ ===================================
+   Mutant Change                                       Covered by
+   ====== ============================================ ===================================
+   13     compare bit 44 of bank 5's engine held at 0  ``tests/unit_mbist_tb.sv``, compare
+                                                       bits 61
+   16     the first stage of the end-of-test report's  ``tests/proof_done_sync.sv``
+          synchronizer read inverted
+   23     the outer encoder's stage enable stuck at 1  ``tests/proof_stage_enable.sv``
+   27     the second register of u_rst_core_hard       ``tests/proof_second_stage.sv``
+          never reset
+   104    bit 3 of the FIFO read pointer inverted      ``tests/proof_read_pointer.sv``
+          wherever it is read
+   109    bank 0's request read enable stuck at 1      ``tests/unit_bist_xbar_tb.sv``
+   ====== ============================================ ===================================
+
+The inverted first stage of mutant 16 makes the copy's synchronized report
+1 at the first ring_clk edge after the ring reset, while its previous value
+is still 0, so the copy sees one report event that the release does not.
+The ring takes a report only while BUSY is 1, and BUSY rises only at the end
+of a whole write frame to BIST, at least 24 ring cycles after the reset, so
+the event sets nothing. From the second edge on, the copy's synchronized
+report and its previous value are the complements of the release's, and the
+events agree. The harness holds release 2.2's ring slave and the copy, with
+the ring reset and the hard core reset from their synchronizers on one free
+rst_n, and ring_in, the report, the bank fail flags, the core's levels and
+events and both clocks free. The proof therefore needs no condition on the
+length of rst_n or on the frames. k-induction at depth 2 shows that
+ring_out, fault and every output into the core never differ.
+
+Release 2.2's hard reset also clears the sequencer's report, so the harness
+of mutant 27 holds a sequencer and its clock gate on each side, with the
+bank fail flags free. The copy's START into core_clk may then reach the
+gate's latch before the copy's hard reset falls, and the latch agrees again
+at the next low phase of core_clk, before the second edge in rst_n. The
+harness of mutant 23 frees the crossbar's self-test reads, which load both
+sides' read-data registers alike, and that of mutant 104 holds the port's
+word gates.
+
+Mutant 109 makes bank 0's A_REN 1 in every cycle, so its read-data register
+loads in every cycle. The macro changes A_DOUT only on a read and the
+consumers select the register only in the cycle after a read, so no pin
+shows it. The crossbar's unit test sees bank 0's read enable and its
+read-data register differ in both seeds.
+
+``make bist-proofs`` runs the four proofs on the copy and each again on a
+copy changed to alter the behaviour: the stage enable or the second register
+stuck at 0, the read pointer holding its stored value, and the report taken
+without BUSY as well as inverted. Each of these fails at an output, the
+last with BANKFAIL read after the spurious report. ``make bist-proofs``
+takes about 5.5 minutes, 3.6 of them for the search on the outer encoder's
+bad copy, and ``make bist-unit-tests`` about 1.5 minutes. Both run in
+release 2.2's share of CI. The proofs and the unit tests do not count in
+sign-off's mutant figures.
 
 21.6 Layout
 -----------

@@ -80,14 +80,28 @@ GRADE_FUNCTION := design,bench$(if $(GATING),$(comma)coverage$(comma)mutants)
 grade-function: grade-tree
 	cd $(GRADE_TREE) && $(SIGNOFF) run $(GRADE_CONFIG) --only $(GRADE_FUNCTION) --out $(CURDIR)/build/signoff_function_$(GRADE_NAME)
 
-# Unit test of release 2.2's bank self-test against faulty arrays, on the
-# copy's RTL (make bist-unit-tests), with its broken copies in build/bench
+# Unit tests of release 2.2 on the copy's RTL (make bist-unit-tests): the
+# bank self-test against faulty arrays and the gated crossbar, each with its
+# broken copies
 ifneq ($(BIST),)
 grade-unit-tests: grade-tree
 	$(PYTHON) tests/run_unit_mbist.py --root $(GRADE_TREE)
+	$(PYTHON) tests/run_units.py --root $(GRADE_TREE)
 else
 grade-unit-tests:
 	@echo "the self-test unit test runs on release 2.2's copy: make bist-unit-tests"; exit 1
+endif
+
+# Proofs that release 2.2's surviving mutants change no output, on the copy's
+# RTL (make bist-proofs), and each proof again on a copy changed to alter the
+# behaviour, where it must fail
+ifneq ($(BIST),)
+grade-proofs: grade-tree
+	$(PYTHON) tests/run_proofs.py --root $(GRADE_TREE)
+	$(PYTHON) tests/run_proofs.py --root $(GRADE_TREE) --bad
+else
+grade-proofs:
+	@echo "the proofs of release 2.2's survivors run on its copy: make bist-proofs"; exit 1
 endif
 
 # Power and static drop of release 2.2 during its self-test (specification
@@ -103,7 +117,7 @@ grade-test-power:
 	@echo "the self-test's power runs on release 2.2's copy: make bist-test-power"; exit 1
 endif
 
-.PHONY: grade-unit-tests grade-test-power
+.PHONY: grade-unit-tests grade-proofs grade-test-power
 
 # Early sign-off of the grade's placed layout
 grade-early: grade-place
@@ -175,7 +189,8 @@ bist-%:
 
 # Release 2.2's share of CI
 bist-ci:
-	$(MAKE) GATING=registers BIST=march grade-function grade-unit-tests grade-check-floorplan grade-equiv-place grade-early
+	$(MAKE) GATING=registers BIST=march grade-function grade-unit-tests grade-proofs grade-check-floorplan grade-equiv-place \
+	    grade-early
 
 .PHONY: lp-ci bist-ci
 

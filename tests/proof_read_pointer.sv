@@ -6,7 +6,8 @@
 // wherever it is read, both popped by one fill_ctrl on seq_ctrl's slot
 // counter, as in the core. The three resets of the core share core_rst_n
 // there as here. Clocks, resets and every other input are free. The copy is
-// written by tests/run_proofs.py.
+// written by tests/run_proofs.py. With SELF_TEST defined the port is release
+// 2.2's, whose word store sits behind a clock gate a word.
 
 module proof_read_pointer
   import dsf_pkg::*;
@@ -120,6 +121,9 @@ module proof_read_pointer
     .core_rst_n    (core_rst_n),
     .fifo_data     (release_data),
     .fifo_valid    (release_valid),
+`ifdef SELF_TEST
+    .scan_en       (1'b0),
+`endif
     .fifo_pop      (fifo_pop)
   );
 
@@ -136,6 +140,9 @@ module proof_read_pointer
     .core_rst_n    (core_rst_n),
     .fifo_data     (copy_data),
     .fifo_valid    (copy_valid),
+`ifdef SELF_TEST
+    .scan_en       (1'b0),
+`endif
     .fifo_pop      (fifo_pop)
   );
 
@@ -178,5 +185,12 @@ module proof_read_pointer
     assert (u_copy.overflow_pulse == u_release.overflow_pulse);
     assert (u_copy.overflow_pending == u_release.overflow_pending);
   end
+
+`ifdef SELF_TEST
+  for (genvar w = 0; w < 8; w++) begin : g_gate
+    always_comb
+      assert (u_copy.g_word[w].u_word_gate.u_icg.enable == u_release.g_word[w].u_word_gate.u_icg.enable);
+  end
+`endif
 
 endmodule

@@ -8,6 +8,9 @@
 // test_mode at 0. The ring reset synchronizer is shared. The FIFO's and the
 // outer encoder's signals, ring_in and both clocks are free. rst_n is free
 // but for its minimum length. The copy is written by tests/run_proofs.py.
+// With SELF_TEST defined the ring slave is release 2.2's, and the hard reset
+// also clears the self-test sequencer's end-of-test report, so each side
+// holds its own sequencer and clock gate. The bank fail flags are free.
 
 module proof_second_stage
   import dsf_pkg::*;
@@ -18,6 +21,9 @@ module proof_second_stage
   input  logic        ring_in,
   input  logic        ovf_req,
   input  logic        fifo_empty,
+`ifdef SELF_TEST
+  input  logic [7:0]  bist_bank_fail,
+`endif
   input  logic        set_complete
 );
 
@@ -84,6 +90,24 @@ module proof_second_stage
   logic [5:0]        release_read_period, copy_read_period;
   logic [3:0]        release_read_set,    copy_read_set;
   logic              release_continue,    copy_continue;
+`ifdef SELF_TEST
+  logic              release_bist_start,  copy_bist_start;
+  logic              release_bist_invert, copy_bist_invert;
+  logic              release_bist_done,   copy_bist_done;
+  logic              release_bist_clock,  copy_bist_clock;
+  logic              release_bist_gclk,   copy_bist_gclk;
+  logic              release_bist_enable, copy_bist_enable;
+  logic              release_bist_clear,  copy_bist_clear;
+  logic              release_bist_menable, copy_bist_menable;
+  logic              release_bist_wenable, copy_bist_wenable;
+  logic              release_bist_renable, copy_bist_renable;
+  logic [9:0]        release_bist_address, copy_bist_address;
+  logic              release_write_even,  copy_write_even;
+  logic              release_write_odd,   copy_write_odd;
+  logic              release_compare,     copy_compare;
+  logic              release_expect_even, copy_expect_even;
+  logic              release_expect_odd,  copy_expect_odd;
+`endif
 
   rst_sync u_release_hard (
     .clk        (core_clk),
@@ -117,6 +141,12 @@ module proof_second_stage
     .sent_toggle     (release_sent),
     .underrun_toggle (release_underrun),
     .run_active      (release_run_active),
+`ifdef SELF_TEST
+    .bist_start_pulse (release_bist_start),
+    .bist_run_invert  (release_bist_invert),
+    .bist_done_toggle (release_bist_done),
+    .bist_bank_fail   (bist_bank_fail),
+`endif
     .fifo_empty      (fifo_empty)
   );
 
@@ -139,6 +169,37 @@ module proof_second_stage
     .read_set        (release_read_set),
     .read_continue   (release_continue)
   );
+
+`ifdef SELF_TEST
+  clk_gate u_release_bist_gate (
+    .clk     (core_clk),
+    .enable  (release_bist_clock),
+    .scan_en (1'b0),
+    .gclk    (release_bist_gclk)
+  );
+
+  mbist_seq u_release_mbist (
+    .clk          (core_clk),
+    .gclk         (release_bist_gclk),
+    .rst_n        (release_rst_n),
+    .hard_rst_n   (release_hard_rst_n),
+    .start_pulse  (release_bist_start),
+    .invert       (release_bist_invert),
+    .clock_enable (release_bist_clock),
+    .done_toggle  (release_bist_done),
+    .bist_enable  (release_bist_enable),
+    .clear        (release_bist_clear),
+    .menable      (release_bist_menable),
+    .wenable      (release_bist_wenable),
+    .renable      (release_bist_renable),
+    .address      (release_bist_address),
+    .write_even   (release_write_even),
+    .write_odd    (release_write_odd),
+    .compare      (release_compare),
+    .expect_even  (release_expect_even),
+    .expect_odd   (release_expect_odd)
+  );
+`endif
 
   rst_sync_mutant u_copy_hard (
     .clk        (core_clk),
@@ -172,6 +233,12 @@ module proof_second_stage
     .sent_toggle     (copy_sent),
     .underrun_toggle (copy_underrun),
     .run_active      (copy_run_active),
+`ifdef SELF_TEST
+    .bist_start_pulse (copy_bist_start),
+    .bist_run_invert  (copy_bist_invert),
+    .bist_done_toggle (copy_bist_done),
+    .bist_bank_fail   (bist_bank_fail),
+`endif
     .fifo_empty      (fifo_empty)
   );
 
@@ -195,6 +262,37 @@ module proof_second_stage
     .read_continue   (copy_continue)
   );
 
+`ifdef SELF_TEST
+  clk_gate u_copy_bist_gate (
+    .clk     (core_clk),
+    .enable  (copy_bist_clock),
+    .scan_en (1'b0),
+    .gclk    (copy_bist_gclk)
+  );
+
+  mbist_seq u_copy_mbist (
+    .clk          (core_clk),
+    .gclk         (copy_bist_gclk),
+    .rst_n        (copy_rst_n),
+    .hard_rst_n   (copy_hard_rst_n),
+    .start_pulse  (copy_bist_start),
+    .invert       (copy_bist_invert),
+    .clock_enable (copy_bist_clock),
+    .done_toggle  (copy_bist_done),
+    .bist_enable  (copy_bist_enable),
+    .clear        (copy_bist_clear),
+    .menable      (copy_bist_menable),
+    .wenable      (copy_bist_wenable),
+    .renable      (copy_bist_renable),
+    .address      (copy_bist_address),
+    .write_even   (copy_write_even),
+    .write_odd    (copy_write_odd),
+    .compare      (copy_compare),
+    .expect_even  (copy_expect_even),
+    .expect_odd   (copy_expect_odd)
+  );
+`endif
+
   // ===========================================================================
   // Outputs
   // ===========================================================================
@@ -215,6 +313,19 @@ module proof_second_stage
     assert (release_read_period == copy_read_period);
     assert (release_read_set == copy_read_set);
     assert (release_continue == copy_continue);
+`ifdef SELF_TEST
+    assert (release_bist_enable == copy_bist_enable);
+    assert (release_bist_clear == copy_bist_clear);
+    assert (release_bist_menable == copy_bist_menable);
+    assert (release_bist_wenable == copy_bist_wenable);
+    assert (release_bist_renable == copy_bist_renable);
+    assert (release_bist_address == copy_bist_address);
+    assert (release_write_even == copy_write_even);
+    assert (release_write_odd == copy_write_odd);
+    assert (release_compare == copy_compare);
+    assert (release_expect_even == copy_expect_even);
+    assert (release_expect_odd == copy_expect_odd);
+`endif
   end
 
   // ===========================================================================
@@ -282,5 +393,48 @@ module proof_second_stage
     assert (u_release_seq.read_count == u_copy_seq.read_count);
     assert (release_run_active == copy_run_active);
   end
+
+`ifdef SELF_TEST
+  // The copy's START into core_clk and its sequencer's report may differ
+  // while the copy's hard reset has not fallen, which is before the first
+  // core_clk edge in rst_n, and the ring and the core reset hold every
+  // reader. The gate's latch can then take a different START until the next
+  // low phase of core_clk, which comes before the second edge in rst_n.
+  always_comb begin
+    assert (!hard_differs || reset_edges == 2'd0);
+    assert (hard_differs || u_release_ring.u_bist_start_sync.first_stage == u_copy_ring.u_bist_start_sync.first_stage);
+    assert (hard_differs || u_release_ring.bist_start_core == u_copy_ring.bist_start_core);
+    assert (hard_differs || u_release_ring.bist_start_previous == u_copy_ring.bist_start_previous);
+    assert (hard_differs || release_bist_start == copy_bist_start);
+    assert (hard_differs || release_bist_invert == copy_bist_invert);
+    assert (hard_differs || release_bist_done == copy_bist_done);
+    assert (u_release_bist_gate.u_icg.enable == u_copy_bist_gate.u_icg.enable || (!rst_n && reset_edges != 2'd2));
+
+    assert (u_release_ring.overflow_enable == u_copy_ring.overflow_enable);
+    assert (u_release_ring.underrun_enable == u_copy_ring.underrun_enable);
+    assert (u_release_ring.bist_start_toggle == u_copy_ring.bist_start_toggle);
+    assert (u_release_ring.bist_invert == u_copy_ring.bist_invert);
+    assert (u_release_ring.bist_busy == u_copy_ring.bist_busy);
+    assert (u_release_ring.bist_done == u_copy_ring.bist_done);
+    assert (u_release_ring.bist_fail == u_copy_ring.bist_fail);
+    assert (u_release_ring.bist_bank_result == u_copy_ring.bist_bank_result);
+    assert (u_release_ring.u_bist_done_sync.first_stage == u_copy_ring.u_bist_done_sync.first_stage);
+    assert (u_release_ring.bist_done_ring == u_copy_ring.bist_done_ring);
+    assert (u_release_ring.bist_done_previous == u_copy_ring.bist_done_previous);
+
+    assert (u_release_mbist.running == u_copy_mbist.running);
+    assert (u_release_mbist.phase == u_copy_mbist.phase);
+    assert (u_release_mbist.run_invert == u_copy_mbist.run_invert);
+    assert (u_release_mbist.lead_count == u_copy_mbist.lead_count);
+    assert (u_release_mbist.tail_count == u_copy_mbist.tail_count);
+    assert (u_release_mbist.pass == u_copy_mbist.pass);
+    assert (u_release_mbist.element == u_copy_mbist.element);
+    assert (u_release_mbist.step == u_copy_mbist.step);
+    assert (u_release_mbist.word == u_copy_mbist.word);
+    assert (u_release_mbist.compare_delay == u_copy_mbist.compare_delay);
+    assert (u_release_mbist.expect_even_delay == u_copy_mbist.expect_even_delay);
+    assert (u_release_mbist.expect_odd_delay == u_copy_mbist.expect_odd_delay);
+  end
+`endif
 
 endmodule

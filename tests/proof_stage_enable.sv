@@ -7,7 +7,8 @@
 // fill_ctrl on seq_ctrl's slot counter, as in the core, and a bank read
 // returns any word, the same to both sides when both read that bank at one
 // edge. The FIFO, seq_ctrl's fill permission, the readout requests, clock and
-// reset are free. The copy is written by tests/run_proofs.py.
+// reset are free. The copy is written by tests/run_proofs.py. With SELF_TEST
+// defined the crossbar is release 2.2's, whose self-test reads are free too.
 
 module proof_stage_enable
   import dsf_pkg::*;
@@ -22,6 +23,9 @@ module proof_stage_enable
   input  logic [2:0]       readout_bank,
   input  logic [9:0]       readout_address,
   input  logic [3:0]       readout_track,
+`ifdef SELF_TEST
+  input  logic [7:0]       bist_read,
+`endif
   input  logic [7:0][63:0] bank_word
 );
 
@@ -146,6 +150,11 @@ module proof_stage_enable
     .bank_address       (release_address),
     .bank_write_data    (release_bank_data),
     .bank_read_data     (release_dout),
+`ifdef SELF_TEST
+    .scan_en            (1'b0),
+    .bist_read          (bist_read),
+    .bank_read_q        (),
+`endif
     .parity_return      (release_parity),
     .readout_word       (release_word),
     .readout_load       (release_load)
@@ -198,6 +207,11 @@ module proof_stage_enable
     .bank_address       (copy_address),
     .bank_write_data    (copy_bank_data),
     .bank_read_data     (copy_dout),
+`ifdef SELF_TEST
+    .scan_en            (1'b0),
+    .bist_read          (bist_read),
+    .bank_read_q        (),
+`endif
     .parity_return      (copy_parity),
     .readout_word       (copy_word),
     .readout_load       (copy_load)
@@ -209,11 +223,22 @@ module proof_stage_enable
 
   // A read latches a word at the clock edge and holds it until the next
   // read. Any word may come, so the contents need no model.
+  logic [7:0] release_bank_read, copy_bank_read;
+
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
+`ifdef SELF_TEST
+    // A self-test read takes the macro's own port at the same edge
+    assign release_bank_read[b] = (release_menable[b] && release_renable[b]) || bist_read[b];
+    assign copy_bank_read[b]    = (copy_menable[b] && copy_renable[b]) || bist_read[b];
+`else
+    assign release_bank_read[b] = release_menable[b] && release_renable[b];
+    assign copy_bank_read[b]    = copy_menable[b] && copy_renable[b];
+`endif
+
     always_ff @(posedge clk) begin
-      if (release_menable[b] && release_renable[b])
+      if (release_bank_read[b])
         release_dout[b] <= bank_word[b];
-      if (copy_menable[b] && copy_renable[b])
+      if (copy_bank_read[b])
         copy_dout[b] <= bank_word[b];
     end
   end

@@ -18,6 +18,11 @@ holds its own value), the harness's invariant is taken out, and a bounded
 search must find an output that differs, which shows that the harness can
 tell. The RTL's own assertions are taken out of every run, as sign-off's
 mutant runs take them out, so that only the harness's assertions are proved.
+
+With --root, the RTL is read from another tree. A tree that holds the bank
+self-test is release 2.2's patched copy, whose survivors have numbers of
+their own and whose harnesses are read with SELF_TEST defined, and its runs
+are kept in that tree's build folder.
 """
 
 import argparse
@@ -25,6 +30,7 @@ import re
 import shutil
 import subprocess
 import sys
+import time
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
@@ -33,7 +39,6 @@ sys.path.insert(0, str(ROOT / "tb"))
 
 import run_bench  # noqa: E402
 
-BUILD = ROOT / "build" / "proofs"
 
 # -----------------------------------------------------------------------------
 # Proofs
@@ -98,6 +103,33 @@ PROOFS = {
         "cells":    [],
         "depth":    2,
         "search":   40,
+    },
+}
+
+# Survivors of sign-off's draw on release 2.2's copy. Mutants 23, 27 and 104
+# are the changes of release 1.1's 20, 22 and 100, on units whose ports the
+# copy changes. Mutant 16 inverts the first stage of one synchronizer alone,
+# so the copy of sync_2ff is taken into a copy of the ring slave in that
+# instance only. Its bad copy keeps the inversion and lets the ring take the
+# end-of-test report without BUSY.
+SELF_TEST_PROOFS = {
+    "stage_enable": dict(PROOFS["stage_enable"], mutant=23),
+    "second_stage": dict(PROOFS["second_stage"], mutant=27,
+                         rtl=PROOFS["second_stage"]["rtl"] + ["rtl/mbist_seq.sv", "rtl/clk_gate.sv"],
+                         cells=["sg13g2_mux2_1", "sg13g2_slgcp_1"]),
+    "read_pointer": dict(PROOFS["read_pointer"], mutant=104,
+                         rtl=PROOFS["read_pointer"]["rtl"] + ["rtl/clk_gate.sv"], cells=["sg13g2_slgcp_1"]),
+    "done_sync": {
+        "mutant":   16,
+        "module":   "sync_2ff",
+        "change":   ("inverted", "first_stage"),
+        "instance": ("ring_slave", "u_bist_done_sync"),
+        "bad":      [("end else if (bist_busy & bist_done_event) begin", "end else if (bist_done_event) begin")],
+        "harness":  "tests/proof_done_sync.sv",
+        "rtl":      ["rtl/dsf_pkg.sv", "rtl/rst_sync.sv", "rtl/sync_2ff.sv", "rtl/ring_slave.sv"],
+        "cells":    ["sg13g2_mux2_1"],
+        "depth":    2,
+        "search":   64,
     },
 }
 
@@ -208,6 +240,24 @@ def mutant_copy(text, module, change, bad=False):
         head = head.rstrip() + "\n\n" + block + "\n"
     return head + "endmodule" + tail
 
+
+def parent_copy(text, parent, module, instance):
+    """The parent renamed to PARENT_mutant, with one instance of the module
+    taken from the module's copy."""
+    found = one_match(rf"\b{module}(\s+(?:#\s*\([^;]*?\)\s*)?){instance}\b", text,
+                      f"instances {instance} of {module}", parent)
+    text = text[:found.start()] + f"{module}_mutant" + text[found.start() + len(module):]
+    return re.sub(rf"\bmodule\s+{parent}\b", f"module {parent}_mutant", text, count=1)
+
+
+def bad_edits(text, replacements, module):
+    """The bad copy's exact edits, each found once."""
+    for old, new in replacements:
+        if text.count(old) != 1:
+            raise SystemExit(f"run_proofs: {module}: '{old}' is not found once")
+        text = text.replace(old, new)
+    return text
+
 # -----------------------------------------------------------------------------
 # Run
 # -----------------------------------------------------------------------------
@@ -285,15 +335,22 @@ def run_dprove(folder, script, files):
     return "UNKNOWN"
 
 
-def run_proof(name, entry, bad):
-    folder = BUILD / (name + ("_bad" if bad else ""))
+def run_proof(name, entry, bad, tree, defines):
+    folder = tree / "build" / "proofs" / (name + ("_bad" if bad else ""))
     folder.mkdir(parents=True, exist_ok=True)
-    source = ROOT / f"rtl/{entry['module']}.sv"
-    (folder / "mutant.sv").write_text(mutant_copy(source.read_text(), entry["module"], entry["change"], bad))
+    module = entry["module"]
+    edited = bad and "bad" in entry
+    copy = mutant_copy((tree / f"rtl/{module}.sv").read_text(), module, entry["change"], bad and not edited)
+    if "instance" in entry:
+        parent, instance = entry["instance"]
+        copy += "\n" + parent_copy((tree / f"rtl/{parent}.sv").read_text(), parent, module, instance)
+    if edited:
+        copy = bad_edits(copy, entry["bad"], module)
+    (folder / "mutant.sv").write_text(copy)
     cells = entry.get("cells", ["sg13g2_slgcp_1"])
     (folder / "cells.sv").write_text("".join(run_bench.CELLS[name] for name in cells))
     harness = ROOT / entry["harness"]
-    files = [ROOT / path for path in entry["rtl"]] + [folder / "mutant.sv", folder / "cells.sv", harness]
+    files = [tree / path for path in entry["rtl"]] + [folder / "mutant.sv", folder / "cells.sv", harness]
     names = " ".join(path.name for path in files)
 
     # The bad copy is searched for a counterexample at the outputs alone,
@@ -301,7 +358,7 @@ def run_proof(name, entry, bad):
     removed = f"a:src=* a:src={harness.name}:* %d"
     if bad:
         removed += "".join(f" a:src={harness.name}:{line}.*" for line in invariant_lines(harness))
-    script = (f"read_slang {names} --top {harness.stem}\nprep -top {harness.stem}\n"
+    script = (f"read_slang {defines}{names} --top {harness.stem}\nprep -top {harness.stem}\n"
               f"chformal -remove {removed}\nzinit -all\n")
     if bad:
         engine = entry.get("searcher", "smtbmc yices")
@@ -315,22 +372,35 @@ def run_proof(name, entry, bad):
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__.split("\n\n")[0])
-    parser.add_argument("--proofs", nargs="*", default=list(PROOFS), help="proofs to run")
+    parser.add_argument("--root", type=Path, default=ROOT, help="tree whose rtl/ is proved")
+    parser.add_argument("--proofs", nargs="*", help="proofs to run, every proof of the tree by default")
     parser.add_argument("--bad", action="store_true", help="changes that alter behaviour instead: every proof must fail")
     parser.add_argument("--jobs", type=int, default=4, help="proofs run side by side")
     arguments = parser.parse_args(argv)
+    began = time.time()
+
+    tree = arguments.root.resolve()
+    self_test = (tree / "rtl" / "mbist_seq.sv").exists()
+    proofs = SELF_TEST_PROOFS if self_test else PROOFS
+    defines = "-D SELF_TEST " if self_test else ""
+    chosen = list(proofs) if arguments.proofs is None else arguments.proofs
+    unknown = [name for name in chosen if name not in proofs]
+    if unknown:
+        raise SystemExit(f"run_proofs: no proof {', '.join(unknown)} for {tree}; it has {', '.join(proofs)}")
+    print(f"Proofs on the RTL of {tree}{' (release 2.2, self-test)' if self_test else ''}", flush=True)
 
     expected = "FAIL" if arguments.bad else "PASS"
     failed = 0
     with ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
-        runs = {name: pool.submit(run_proof, name, PROOFS[name], arguments.bad) for name in arguments.proofs}
+        runs = {name: pool.submit(run_proof, name, proofs[name], arguments.bad, tree, defines) for name in chosen}
         for name, run in runs.items():
             status, log = run.result()
             ok = status == expected
             failed += not ok
-            print(f"{'PASS' if ok else 'FAIL'} {name:12s} mutant {PROOFS[name]['mutant']:3d}  proof {status}, "
+            print(f"{'PASS' if ok else 'FAIL'} {name:12s} mutant {proofs[name]['mutant']:3d}  proof {status}, "
                   f"expected {expected}  ({log})", flush=True)
-    print(f"{len(arguments.proofs) - failed} passed, {failed} failed")
+    print(f"Proofs: {time.time() - began:.0f} s")
+    print(f"{len(chosen) - failed} passed, {failed} failed")
     return 1 if failed else 0
 
 

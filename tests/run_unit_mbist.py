@@ -86,25 +86,38 @@ CASES = [
     ("multi_unused",      fault(2, "multi", 450, 0, 460),             2, (450, 460)),
 ]
 
-# Every compare bit once: case j puts a stuck-at on bit 8j+b of bank b, in
-# all eight banks at once
-for group in range(8):
+# Every compare bit of every bank once: case j puts a stuck-at on bit
+# 8 (j mod 8) + (b + j div 8) mod 8 of bank b, in all eight banks at once, so
+# that a compare bit held in one engine alone clears that bank's flag
+for group in range(64):
     CASES.append((f"compare_bits_{group}",
                   " ".join(fault(b, "sa1" if group % 2 == 0 else "sa0", (131 * (8 * group + b) + 7) % 1024,
-                                 8 * group + b) for b in range(8)),
+                                 8 * (group % 8) + (b + group // 8) % 8) for b in range(8)),
                   None, ()))
 
 # -----------------------------------------------------------------------------
 # Broken copies
 # -----------------------------------------------------------------------------
 
-# Name, file, exact replacements, cases whose flags must catch it
+# Name, file, exact replacements, cases whose flags must catch it. Mutant 13
+# of sign-off's draw on release 2.2's copy holds compare bit 44 of bank 5's
+# engine alone at 0. Its copy takes a parameter that only bank 5's instance
+# in the bench sets, through the bench edit below.
 FAULT_CASES = [name for name, _, _, _ in CASES if name != "clean"]
 VARIANTS = [
     ("compare_bit_21", "mbist_bank.sv",
      [("assign mismatch = compare_q & (|(read_data ^ expected));",
        "assign mismatch = compare_q & (|((read_data ^ expected) & ~(64'd1 << 21)));")],
      ["sa0_used", "compare_bits_2"]),
+    ("compare_bit_44", "mbist_bank.sv",
+     [("assign mismatch = compare_q & (|(read_data ^ expected));",
+       "assign mismatch = compare_q & (|((read_data ^ expected) & ~(64'd1 << 44)));")],
+     ["cfid_fall0_below", "compare_bits_5"]),
+    ("compare_bit_44_bank_5", "mbist_bank.sv",
+     [("module mbist_bank (", "module mbist_bank #(parameter bit MASKED = 1'b0) ("),
+      ("assign mismatch = compare_q & (|(read_data ^ expected));",
+       "assign mismatch = compare_q & (|((read_data ^ expected) & ~({63'd0, MASKED} << 44)));")],
+     ["compare_bits_61"]),
     ("expect_swapped", "mbist_bank.sv",
      [("assign expected = {32{expect_odd_q, expect_even_q}};",
        "assign expected = {32{expect_even_q, expect_odd_q}};")],
@@ -127,6 +140,19 @@ VARIANTS = [
 ]
 
 
+BENCH_EDITS = {
+    "compare_bit_44_bank_5": [("    mbist_bank u_engine (", "    mbist_bank #(.MASKED(b == 5)) u_engine (")],
+}
+
+
+def replaced(text, replacements, name, where):
+    for old, new in replacements:
+        if text.count(old) != 1:
+            raise SystemExit(f"run_unit_mbist: {name}: '{old}' is not found once in {where}")
+        text = text.replace(old, new)
+    return text
+
+
 def broken_copy(tree, folder, name, file_name, replacements):
     """The tree's RTL with one file changed, in the variant's own folder."""
     rtl = folder / name / "rtl"
@@ -134,23 +160,27 @@ def broken_copy(tree, folder, name, file_name, replacements):
     for source in RTL:
         shutil.copyfile(tree / "rtl" / source, rtl / source)
     path = rtl / file_name
-    text = path.read_text()
-    for old, new in replacements:
-        if text.count(old) != 1:
-            raise SystemExit(f"run_unit_mbist: {name}: '{old}' is not found once in {tree / 'rtl' / file_name}")
-        text = text.replace(old, new)
-    path.write_text(text)
+    path.write_text(replaced(path.read_text(), replacements, name, tree / "rtl" / file_name))
     return [rtl / source for source in RTL]
+
+
+def bench_copy(folder, name):
+    """The bench, or its copy with the variant's edits."""
+    if name not in BENCH_EDITS:
+        return BENCH
+    bench = folder / name / BENCH[-1].name
+    bench.write_text(replaced(BENCH[-1].read_text(), BENCH_EDITS[name], name, BENCH[-1]))
+    return BENCH[:-1] + [bench]
 
 # -----------------------------------------------------------------------------
 # Build and run
 # -----------------------------------------------------------------------------
 
-def build(rtl, folder):
+def build(rtl, folder, bench=BENCH):
     folder.mkdir(parents=True, exist_ok=True)
     cells = folder / "cells.v"
     cells.write_text(run_bench.cell_models(rtl))
-    sources = rtl + [cells] + BENCH
+    sources = rtl + [cells] + bench
     return sources, run_bench.build_verilator(sources, folder / "verilator", TOP)
 
 
@@ -183,11 +213,11 @@ def main(argv=None):
     failed = 0
 
     # Builds side by side, each with its own Verilator jobs
-    builds = {"tree": [tree / "rtl" / name for name in RTL]}
+    builds = {"tree": ([tree / "rtl" / name for name in RTL], BENCH)}
     for name, file_name, replacements, _ in VARIANTS:
-        builds[name] = broken_copy(tree, FOLDER, name, file_name, replacements)
+        builds[name] = (broken_copy(tree, FOLDER, name, file_name, replacements), bench_copy(FOLDER, name))
     with concurrent.futures.ThreadPoolExecutor(max_workers=3) as pool:
-        made = {name: pool.submit(build, rtl, FOLDER / name) for name, rtl in builds.items()}
+        made = {name: pool.submit(build, rtl, FOLDER / name, bench) for name, (rtl, bench) in builds.items()}
         made = {name: job.result() for name, job in made.items()}
 
     # Cases on the tree's RTL
