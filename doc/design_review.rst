@@ -220,7 +220,9 @@ ECO, with the results below. Sign-off checks are those of the whole sign-off
 run 008; the unit test and the floorplan check were run on their own. R18 to
 R21 belong to the 125 MHz grade, and their runs are those of its layout and
 of the release run 017. R22 to R24 belong to release 2.1, whose layout was
-made in run 020 and signed off in run 021.
+made in run 020 and signed off in run 021. R25 to R29 belong to release 2.2,
+whose logic, bench and layout were checked in run 023 and signed off in run
+024.
 
 .. table:: Results of the covering tests and runs
 
@@ -279,4 +281,21 @@ made in run 020 and signed off in run 021.
                                                          setup, +0.194 ns hold
    R24  sign-off's power of the gated layout against     116.96 against 128.56 mW
         release 2.0's at the same activity               (runs 020, 021 and 018)
+   R25  bench runs softreset and rst_n on the patched    pass at 8.0 ns, each
+        RTL and both netlists                            reset followed by a BIST
+                                                         read (run 023, bench 17
+                                                         of 17, gatesim 24 of 24)
+   R26  sign-off's mutants on the copy; the unit test    26/30 and 18/20 (run
+        with faulty arrays; proofs of the survivors      023); 96 fault cases,
+                                                         broken copies caught;
+                                                         survivors proved or
+                                                         caught (specification
+                                                         21.5.1)
+   R27  sign-off's power and drop on the test's run      143.70 mW, drop 6.80 mV,
+        and window with 2.65 mW a macro added            0.57% (run 023)
+   R28  the bench's passing test on the RTL and both     FAIL 0, BANKFAIL 00h
+        netlists                                         (run 023, bench and
+                                                         gatesim)
+   R29  bench run ring on addresses 5 to 15; document    pass (run 023); document
+        check                                            check pass
    ==== ================================================ ========================
