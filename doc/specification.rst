@@ -1579,6 +1579,48 @@ INVERT included.
 21.5 Verification
 -----------------
 
+The testbench is held in the lock, so the test's cases are the patch
+``bist/bench.patch`` on release 2.2's copy, and they join the existing runs,
+since sign-off's bench already has its twelve. They are listed below. Every
+reset in them is followed by a read of BIST in the first frame after it. The
+bench passes at 8.0 ns on the patched RTL in both simulators, and on both
+netlists in sign-off's gate-level simulation (run 023). Its twelve runs take
+about 19 s together in Verilator, against 16 s before.
+
+.. table:: Self-test cases of the bench
+
+   ========= ==================================================================
+   Run       Cases
+   ========= ==================================================================
+   softreset a BIST START right behind a CTRL START, refused; SRST in mid-test
+             and a START during SRST, refused; SRST in the frame behind START;
+             the passing test, timed, with a second START, an INVERT write and
+             a CTRL START while BUSY, all refused, then a sub data set compared
+             bit-exact with the model; INVERT failing every bank (FF0Eh); SRST
+             at each of the four ring edges around the end-of-test report, and
+             rst_n there, after ring_clk is held low across the report's
+             departure (R25)
+   rst_n     rst_n swept across the START crossing in 22 steps of 4.7 ns, and
+             rst_n in mid-test
+   ring      BIST written without START and read back; a BIST START refused in
+             the frames that start a run and during the run; addresses 6 to 15
+             pass unchanged (R29)
+   resets,   BIST reads 0000h after rst_n, from random starts as well
+   capture
+   ========= ==================================================================
+
+The passing test's BUSY lasts 20,502.6 to 20,623.5 core cycles after the
+START write acts, measured to one frame, inside the window of 20,493 test
+cycles plus both crossings. The softreset run prints FIGURE lines
+bist_start_ns and bist_end_ns around the passing test, which the self-test's
+power takes as its window (section 21.7.4). A sweep over the end of the test
+would need a full test for each of the 24 ring cycles of a frame, so the
+bench pauses ring_clk, which the interface allows down to 100 kHz, across
+the cycles in which the report leaves the core, and then meets it with SRST
+or rst_n at a chosen ring edge. SRST cannot meet the START crossing, since
+SRST and START are separate frames, so only rst_n is swept there. The bench
+does not run the self-test in a test mode.
+
 The sign-off bench may not reach inside the design, and its kit SRAM model
 has no faults, so a fault in an array is tested by the project's unit test
 of the engine and sequencer, ``tests/unit_mbist_tb.sv`` with
