@@ -1333,6 +1333,13 @@ Clock gating setup and hold of every gate at its enable pin is reported by
 the finish step (``build/pnr/reports/final_grade.rpt`` of the copy) and
 checked by sign-off's timing of the routed layout.
 
+.. figure:: layout_125_lp.png
+   :width: 360
+   :alt: routed chip of release 2.1
+
+   Release 2.1, the routed layout of runs 020 and 021 (final DEF caca0d0b),
+   drawn by ``make lp-doc-picture``.
+
 20.3 Power before building
 --------------------------
 
@@ -1811,7 +1818,9 @@ test gate is a clock branch of its own. The final layout holds 38,595 cells
 and 873,331 um2 of cell area at 56.8% utilization, inside the floorplan
 check's band of 56 +/- 3%. Global routing ends with two overflow edges and
 detailed routing with no violation. Sign-off times setup at +0.363 ns and
-hold at +0.131 ns over every mode and corner (run 023).
+hold at +0.131 ns over every mode and corner (run 023). The test gate's
+enable keeps +5.623 ns of setup at slow and +0.620 ns of hold at fast, by
+the finish step's gate report.
 
 21.7 Power
 ----------
