@@ -519,14 +519,16 @@ the figure and the run that measured it.
 11.1 Sign-off
 -------------
 
-No release is signed off. In run 021, a ``make signoff`` from a clean clone
-at commit 532e834, each of the four levels of releases 1.0 to 2.1 gave
+No release is signed off. In run 024, a ``make signoff`` from a clean clone
+at commit fbe6167, each of the five levels of releases 1.0 to 2.2 gave
 SIGNOFF OPEN with 28 checks passed and the routing check's top_layer item
 open, for the reason of section 8. The release bars gave SIGNOFF FAIL on
-that item alone, for release 1.0 in run 010, for release 2.0 in run 019 and
-for release 2.1 in run 022. Release 1.1 has had no run under the release
-bars. The views of sections 1, 9, 10 and 12 are those of the layouts that
-run 021 checked, which are the layouts of run 018 for releases 1.0 to 2.0.
+that item alone, for release 1.0 in run 010, for release 2.0 in run 019, for
+release 2.1 in run 022 and for release 2.2 in run 025. Release 1.1 has had no
+run under the release bars. The views of sections 1, 9, 10, 12 and 13 are
+those of the layouts that run 024 checked, which are the layouts of run 018
+for releases 1.0 to 2.0, run 020 for release 2.1 and run 023 for release
+2.2.
 
 11.2 Estimates from the SRAM model
 ----------------------------------
@@ -617,9 +619,11 @@ a cell more than fast hold needs, at a cost of about 0.6 ns of setup.
 ``make signoff`` overlaps the sign-off runs of the levels. The run of each
 level starts once the one before has passed LVS and 28 GB are free
 (``SIGNOFF_FREE_GB``). The gate was set from one sampled run of the grade and
-has been proved in runs 018 and 021, on one machine of 15 cores and 47 GB.
-In run 021, with four levels, each run peaked at 20.8 to 21.7 GB, the
-machine's memory in use at 33.5 GB, and the whole command took 9,822 s.
+has been proved in runs 018, 021 and 024, on one machine of 15 cores and 47
+GB. In run 024, with five levels, each run peaked at 21.3 to 22.3 GB, the
+machine's memory in use at 34.5 GB, and the whole command took 13,559 s,
+with a CI run and other sign-off groups beside it for its first hour and a
+half.
 Its memory peak and duration on another machine are not known. A machine with less memory runs the levels one after the other, and
 one much slower in DRC than in the checks before it would overlap more DRC
 decks than run 018 did.

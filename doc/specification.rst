@@ -2045,3 +2045,18 @@ data pins, and 13.73 mW with the addition. The drop stays within the limit
 of 3% with a wide margin, and the current gathers at the macros as the plan
 expected. The pads draw less than at the workload, since no track toggles
 in the test and only trk_clk drives its 10 pF.
+
+21.8 Sign-off
+-------------
+
+Release 2.2's whole sign-off run, in ``make signoff`` from a clean clone of
+commit fbe6167 (run 024), gave SIGNOFF OPEN with 28 checks passed and only
+the routing check's top_layer item open, which counts the bond pads on
+TopMetal2 as nets above Metal5 (mallee-DSF integration notes, section 8). The
+same run rebuilt the final DEFs of releases 1.0 to 2.1 unchanged, and each
+gave SIGNOFF OPEN on the same item alone. On release 2.2 the final netlist
+was proved equal to the self-test RTL, the gate-level bench passed on both
+netlists, DRC and LVS passed, and setup and hold came to +0.363 ns and
++0.131 ns over every mode and corner. Synthesis gives 25,856 cells, and the
+placed cell area is 873,331 um2 at 56.8% utilization. The release bars are
+run 025.

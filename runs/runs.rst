@@ -11,9 +11,9 @@ file. WNS and TNS are setup slack in ns at the slow corner, Hold is the worst
 hold slack over the corners timed, overflow counts global-route edges, DRC
 counts router violations, and area is the standard-cell area in um2 without
 fill. Runs 013 to 019 are of the 125 MHz grade at 8.0 ns, runs 020 to 022
-of release 2.1, the grade with register clock gates, and run 023 of release
-2.2, release 2.1 with the banks' self-test. The records of runs
-017, 018 and 021 also give the figures of releases 1.0 and 1.1.
+of release 2.1, the grade with register clock gates, and runs 023 to 025 of
+release 2.2, release 2.1 with the banks' self-test. The records of runs
+017, 018, 021 and 024 also give the figures of the releases before them.
 
 .. table:: Runs
 
@@ -43,4 +43,5 @@ of release 2.1, the grade with register clock gates, and run 023 of release
    021   make signoff, 1.0 to 2.1     532e834      +0.232  0     +0.139   1        0     838,088   021_make_signoff.rst
    022   release bars, release 2.1    532e834      +0.232  0     +0.139   1        0     838,088   022_release_bars_2_1.rst
    023   GDS and checks, release 2.2  bcbe490      +0.363  0     +0.131   2        0     873,331   023_bank_self_test.rst
+   024   make signoff, 1.0 to 2.2     fbe6167      +0.363  0     +0.131   2        0     873,331   024_make_signoff.rst
    ===== ============================ ============ ======= ===== ======== ======== ===== ========= ================================

@@ -59,3 +59,20 @@ mallee_dsf_125_lp,setup_slack_ns,0.232475
 mallee_dsf_125_lp,synth_cells,24695
 mallee_dsf_125_lp,timed_endpoints,60357
 mallee_dsf_125_lp,wire_length_um,3.31374e+06
+mallee_dsf_125_bist,bench_bist_end_ns,1.91434e+06
+mallee_dsf_125_bist,bench_bist_start_ns,1.75032e+06
+mallee_dsf_125_bist,bench_subset_cycles,11520
+mallee_dsf_125_bist,bench_underruns,0
+mallee_dsf_125_bist,cell_area_um2,873331
+mallee_dsf_125_bist,core_area_um2,5.25817e+06
+mallee_dsf_125_bist,die_area_um2,9.324e+06
+mallee_dsf_125_bist,excepted_endpoints,613
+mallee_dsf_125_bist,exceptions,22
+mallee_dsf_125_bist,hold_slack_ns,0.13051
+mallee_dsf_125_bist,max_delays_ns,8
+mallee_dsf_125_bist,period_ns,8
+mallee_dsf_125_bist,power_mw,117.807
+mallee_dsf_125_bist,setup_slack_ns,0.363368
+mallee_dsf_125_bist,synth_cells,25856
+mallee_dsf_125_bist,timed_endpoints,64398
+mallee_dsf_125_bist,wire_length_um,3.56937e+06
