@@ -2058,5 +2058,6 @@ gave SIGNOFF OPEN on the same item alone. On release 2.2 the final netlist
 was proved equal to the self-test RTL, the gate-level bench passed on both
 netlists, DRC and LVS passed, and setup and hold came to +0.363 ns and
 +0.131 ns over every mode and corner. Synthesis gives 25,856 cells, and the
-placed cell area is 873,331 um2 at 56.8% utilization. The release bars are
-run 025.
+placed cell area is 873,331 um2 at 56.8% utilization. Under the release bars
+(run 025) the same item fails and the other 29 checks pass, and ``make
+handoff`` writes release 2.2's views with a pad map equal to release 1.0's.

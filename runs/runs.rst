@@ -44,4 +44,5 @@ release 2.2, release 2.1 with the banks' self-test. The records of runs
    022   release bars, release 2.1    532e834      +0.232  0     +0.139   1        0     838,088   022_release_bars_2_1.rst
    023   GDS and checks, release 2.2  bcbe490      +0.363  0     +0.131   2        0     873,331   023_bank_self_test.rst
    024   make signoff, 1.0 to 2.2     fbe6167      +0.363  0     +0.131   2        0     873,331   024_make_signoff.rst
+   025   release bars, release 2.2    fbe6167      +0.363  0     +0.131   2        0     873,331   025_release_bars_2_2.rst
    ===== ============================ ============ ======= ===== ======== ======== ===== ========= ================================
