@@ -4,6 +4,7 @@
     "rtl/dsf_pkg.sv",
     "rtl/sync_2ff.sv",
     "rtl/rst_sync.sv",
+    "rtl/rst_follow.sv",
     "rtl/clk_gate.sv",
     "rtl/clk_mux.sv",
     "rtl/in_port.sv",

@@ -36,6 +36,7 @@ module dsf_core
   logic              core_rst_n;
   logic              in_hard_rst_n;
   logic              in_rst_n;
+  logic              in_data_rst_n;
   logic              ring_rst_n;
 
   // Input port and ring
@@ -44,6 +45,7 @@ module dsf_core
   logic [63:0]       fifo_data;
   logic              fifo_valid;
   logic              fifo_pop;
+  logic              fifo_filled;
   logic              start_pulse;
   logic [15:0]       run_sets;
   logic              sent_toggle;
@@ -163,6 +165,17 @@ module dsf_core
     .rst_n_out  (in_rst_n)
   );
 
+  // The rest of the in_clk side follows u_rst_in two edges later, so that
+  // a soft reset clears it on a clock edge (in_port)
+  rst_follow u_rst_in_data (
+    .clk        (in_clk_m),
+    .arst_n     (rst_n),
+    .rst_n_in   (in_rst_n),
+    .test_mode  (test_mode),
+    .test_rst_n (rst_n),
+    .rst_n_out  (in_data_rst_n)
+  );
+
   rst_sync u_rst_ring (
     .clk        (ring_clk_m),
     .arst_n     (rst_n),
@@ -178,6 +191,7 @@ module dsf_core
   in_port u_in_port (
     .in_clk        (in_clk_m),
     .in_rst_n      (in_rst_n),
+    .in_data_rst_n (in_data_rst_n),
     .in_hard_rst_n (in_hard_rst_n),
     .in_data       (in_data),
     .in_valid      (in_valid),
@@ -190,6 +204,17 @@ module dsf_core
     .fifo_valid    (fifo_valid),
     .fifo_pop      (fifo_pop)
   );
+
+  // The FIFO's state for STATUS.EMPTY, registered in the soft reset's domain
+  // so that the report register in the ring, which rst_n alone resets, takes
+  // a single register that a soft reset can only clear.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      fifo_filled <= 1'b0;
+    end else begin
+      fifo_filled <= fifo_valid;
+    end
+  end
 
   ring_slave u_ring (
     .ring_clk        (ring_clk_m),
@@ -207,7 +232,7 @@ module dsf_core
     .sent_toggle     (sent_toggle),
     .underrun_toggle (underrun_toggle),
     .run_active      (run_active),
-    .fifo_empty      (~fifo_valid)
+    .fifo_empty      (~fifo_filled)
   );
 
   // ==========================================================================

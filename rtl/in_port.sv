@@ -5,6 +5,7 @@
 module in_port (
   input  logic        in_clk,
   input  logic        in_rst_n,
+  input  logic        in_data_rst_n,
   input  logic        in_hard_rst_n,
   input  logic [15:0] in_data,
   input  logic        in_valid,
@@ -60,6 +61,13 @@ module in_port (
   // in_stall falls at the second edge out of reset, and the port takes
   // transfers from the third, so a sender that runs through reset is ignored
   // until it has seen in_stall low.
+  // These two registers alone take in_rst_n, which a soft reset asserts at
+  // once: they raise in_stall and stop the capture. Every other register of
+  // the write side takes in_data_rst_n, which follows in_rst_n two in_clk
+  // edges later, when no transfer is captured any more. So the soft reset
+  // clears the packer and the pointers on a clock edge, and in_stall and the
+  // overflow report, which rst_n alone resets, never take a partly cleared
+  // state: in_stall is already held at 1 and word_complete at 0.
   always_ff @(posedge in_clk or negedge in_rst_n) begin
     if (!in_rst_n) begin
       reset_release <= '0;
@@ -69,8 +77,8 @@ module in_port (
   end
 
   // Pad capture
-  always_ff @(posedge in_clk or negedge in_rst_n) begin
-    if (!in_rst_n) begin
+  always_ff @(posedge in_clk or negedge in_data_rst_n) begin
+    if (!in_data_rst_n) begin
       capture_valid <= 1'b0;
       capture_data  <= '0;
     end else begin
@@ -80,8 +88,8 @@ module in_port (
   end
 
   // Halfword packer
-  always_ff @(posedge in_clk or negedge in_rst_n) begin
-    if (!in_rst_n) begin
+  always_ff @(posedge in_clk or negedge in_data_rst_n) begin
+    if (!in_data_rst_n) begin
       halfword_count <= '0;
       packed_data    <= '0;
     end else if (capture_valid) begin
@@ -98,8 +106,8 @@ module in_port (
   assign drop_word          = word_complete & fifo_full;
   assign write_pointer_next = write_pointer + 4'd1;
 
-  always_ff @(posedge in_clk or negedge in_rst_n) begin
-    if (!in_rst_n) begin
+  always_ff @(posedge in_clk or negedge in_data_rst_n) begin
+    if (!in_data_rst_n) begin
       write_pointer <= '0;
       write_gray    <= '0;
     end else if (write_word) begin
@@ -108,8 +116,8 @@ module in_port (
     end
   end
 
-  always_ff @(posedge in_clk or negedge in_rst_n) begin
-    if (!in_rst_n) begin
+  always_ff @(posedge in_clk or negedge in_data_rst_n) begin
+    if (!in_data_rst_n) begin
       word_store <= '0;
     end else if (write_word) begin
       word_store[write_pointer[2:0]] <= {packed_data, capture_data};
@@ -121,7 +129,7 @@ module in_port (
     .WIDTH (4)
   ) u_read_gray_sync (
     .clk   (in_clk),
-    .rst_n (in_rst_n),
+    .rst_n (in_data_rst_n),
     .d     (read_gray),
     .q     (read_gray_seen)
   );
@@ -210,7 +218,7 @@ module in_port (
   // Assertions
   // ==========================================================================
 
-  write_gray_step: assert property (@(posedge in_clk) disable iff (!in_rst_n)
+  write_gray_step: assert property (@(posedge in_clk) disable iff (!in_data_rst_n)
     $countones(write_gray ^ $past(write_gray)) <= 1);
 
   read_gray_step: assert property (@(posedge core_clk) disable iff (!core_rst_n)

@@ -48,6 +48,8 @@ module seq_ctrl
   logic        run_end;
   logic        set_sent;
   logic        underrun;
+  logic        sent_event;
+  logic        underrun_event;
 
   // ==========================================================================
   // Slot cycle
@@ -194,18 +196,35 @@ module seq_ctrl
   // Events
   // ==========================================================================
 
+  // Each event is first registered here, in the soft reset's domain, at the
+  // edge that begins the last bit cycle of a set: sent for every set, and
+  // underrun when no set follows although the run goes on. The asynchronous
+  // clear of a soft reset can only take these registers to 0, so a register
+  // that catches a partly cleared sequence is itself cleared before the next
+  // edge, as the clear reaches all its loads within one cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sent_event     <= 1'b0;
+      underrun_event <= 1'b0;
+    end else begin
+      sent_event     <= period_step & set_sent;
+      underrun_event <= period_step & underrun;
+    end
+  end
+
   // The toggles survive a soft reset, so that neither it nor its end makes
-  // an event. Both change in the last bit cycle of a set, the underrun one
-  // when no set follows it although the run goes on.
+  // an event. Each takes its register alone, at the edge that ends the last
+  // bit cycle, so a set counts only if its last bit was held for its whole
+  // cycle.
   always_ff @(posedge clk or negedge hard_rst_n) begin
     if (!hard_rst_n) begin
       sent_toggle     <= 1'b0;
       underrun_toggle <= 1'b0;
     end else begin
-      if (period_step & set_sent) begin
+      if (sent_event) begin
         sent_toggle <= ~sent_toggle;
       end
-      if (period_step & underrun) begin
+      if (underrun_event) begin
         underrun_toggle <= ~underrun_toggle;
       end
     end

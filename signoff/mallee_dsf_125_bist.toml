@@ -174,7 +174,7 @@ reason = "SETS, written in an earlier frame and captured in core_clk on the sync
 scheme = "reset"
 from   = ["rst_n", "u_core.u_ring.soft_reset"]
 modes  = ["func"]
-reason = "rst_n and the soft reset assert asynchronously and are released by a two-register synchronizer in each domain"
+reason = "rst_n asserts asynchronously in every domain, and the soft reset in the core (u_rst_core) and at the in_clk side's reset-release registers (u_rst_in); each is released by a two-register synchronizer in its domain. The rest of the in_clk side (u_rst_in_data) follows u_rst_in through two registers, so a soft reset clears it on an in_clk edge. A register that rst_n alone resets takes at most one register of the soft reset's asynchronous domain, which the clear can only take to its reset value, or is held while SRST is 1 (checks/soft_reset_cone.py)"
 
 [[crossing]]
 scheme = "other"
