@@ -209,7 +209,7 @@ signoff-release:
 # side by side; the layouts keep their pinned thread counts
 CI_JOBS ?= 4
 CI_TARGETS := model-test unit-tests proofs test-floorplan-check test-checks doc-check signoff-function eco-function \
-              grade-function place check-floorplan equiv-place signoff-early \
+              eco-check-soft-reset grade-function grade-check-soft-reset place check-floorplan equiv-place signoff-early \
               grade-check-floorplan grade-equiv-place grade-early \
               lp-ci bist-ci
 

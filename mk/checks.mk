@@ -1,5 +1,5 @@
 #==============================================================================
-# checks.mk  Scan, reset, grid, floorplan, read-path and document checks
+# checks.mk  Scan, reset, soft-reset, grid, floorplan, read-path and document checks
 #==============================================================================
 
 include tools/tools.mk
@@ -67,11 +67,17 @@ macro-power:
 	$(PYTHON) checks/macro_power.py $(addprefix --run ,$(MACRO_POWER_RUNS)) --test-cycles $(MACRO_POWER_CYCLES) \
 	    --output build/reports/macro_power.txt
 
+# No register that rst_n alone resets takes a partly cleared state of the
+# soft reset's domain, on the tree's RTL
+check-soft-reset:
+	$(PYTHON) checks/soft_reset_cone.py --root . --keep $(CHECKS_DIR)/soft_reset
+
 # Release 2.1: the read-data gates, on the final layout
 check-read-gate:
 	$(PYTHON) checks/check_read_gate.py --def $(CHECK_DEF) --lef-dir $(CHECK_LEF_DIR)
 
-checks: check-scan check-reset check-grid check-floorplan-final read-path-table $(if $(GATING),check-read-gate)
+checks: check-scan check-reset check-soft-reset check-grid check-floorplan-final read-path-table \
+        $(if $(GATING),check-read-gate)
 
 doc-check:
 	$(PYTHON) checks/check_docs.py
@@ -84,7 +90,8 @@ test-checks:
 	@mkdir -p $(CHECKS_DIR)
 	SIM_COMMAND="$(SIM_RUN)" VERILATOR="$(VERILATOR)" $(PYTHON) -m pytest -q --basetemp=$(CHECKS_DIR)/pytest \
 	    checks/test_scan_shift.py checks/test_reset_x.py checks/test_grid_current.py checks/test_read_path_table.py \
-	    checks/test_slits.py checks/test_check_docs.py checks/test_check_read_gate.py checks/test_macro_power.py
+	    checks/test_slits.py checks/test_check_docs.py checks/test_check_read_gate.py checks/test_macro_power.py \
+	    checks/test_soft_reset_cone.py
 
-.PHONY: check-scan check-reset check-grid check-floorplan-final read-path-table check-read-gate checks test-checks \
+.PHONY: check-scan check-reset check-soft-reset check-grid check-floorplan-final read-path-table check-read-gate checks test-checks \
         doc-check power-groups macro-power

@@ -83,6 +83,10 @@ eco-signoff: eco-gds
 eco-checks:
 	$(ECO_MAKE) -k checks SIGNOFF_OUT=$(ECO_SIGNOFF) RUN_NAME="$(RUN_NAME)"
 
+# The soft-reset cone check on the copy's RTL
+eco-check-soft-reset: eco-tree
+	$(ECO_MAKE) check-soft-reset
+
 eco-function: eco-tree
 	cd $(ECO_TREE) && $(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants \
 	    --out $(CURDIR)/build/signoff_function_$(ECO_NAME)
@@ -103,4 +107,4 @@ ifndef ECO_COPY
 handoff: eco-handoff
 endif
 
-.PHONY: eco-tree eco-synth eco-layout eco-gds eco-signoff eco-checks eco-function eco-handoff
+.PHONY: eco-tree eco-synth eco-layout eco-gds eco-signoff eco-checks eco-check-soft-reset eco-function eco-handoff

@@ -140,6 +140,10 @@ grade-doc-picture: grade-finish
 grade-checks:
 	$(GRADE_MAKE) -k checks SIGNOFF_OUT=$(GRADE_SIGNOFF) RUN_NAME="$(RUN_NAME)"
 
+# The soft-reset cone check on the copy's RTL
+grade-check-soft-reset: grade-tree
+	$(GRADE_MAKE) check-soft-reset
+
 # Power of the clock gating candidates, from the grade's whole sign-off run
 grade-power-groups: grade-tree
 	$(GRADE_MAKE) power-groups SIGNOFF_OUT=$(GRADE_SIGNOFF)
@@ -177,7 +181,7 @@ lp-%:
 
 # Release 2.1's share of CI
 lp-ci:
-	$(MAKE) GATING=registers grade-function grade-check-floorplan grade-equiv-place grade-early
+	$(MAKE) GATING=registers grade-function grade-check-soft-reset grade-check-floorplan grade-equiv-place grade-early
 
 #------------------------------------------------------------------------------
 # Release 2.2
@@ -189,10 +193,11 @@ bist-%:
 
 # Release 2.2's share of CI
 bist-ci:
-	$(MAKE) GATING=registers BIST=march grade-function grade-unit-tests grade-proofs grade-check-floorplan grade-equiv-place \
+	$(MAKE) GATING=registers BIST=march grade-function grade-check-soft-reset grade-unit-tests grade-proofs \
+	    grade-check-floorplan grade-equiv-place \
 	    grade-early
 
 .PHONY: lp-ci bist-ci
 
-.PHONY: grade-tree grade-function grade-early grade-signoff grade-checks grade-handoff grade-doc-picture grade-power-groups \
+.PHONY: grade-tree grade-function grade-early grade-signoff grade-checks grade-check-soft-reset grade-handoff grade-doc-picture grade-power-groups \
         grade-check-floorplan grade-equiv-place grade-path-table $(addprefix grade-,$(GRADE_STAGES))

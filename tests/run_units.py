@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # =============================================================================
-# run_units.py    Runs the crossbar and readout unit tests in both simulators
+# run_units.py    Runs the unit tests of the RTL in both simulators
 # =============================================================================
 """Build each unit test of the table below with the RTL and run it in
 Verilator, from zero and from random registers, and in the project's
@@ -8,8 +8,9 @@ simulator. The build and the verdict are those of tb/run_bench.py.
 
 With --root, the RTL is that of another tree. A tree that holds the bank
 self-test is release 2.2's patched copy, whose gated crossbar has a unit test
-of its own. Each broken copy of that tree's RTL is then built and run in
-Verilator, and must fail its unit test.
+of its own. Each broken copy of the tree's RTL (BROKEN, or SELF_TEST_BROKEN
+for release 2.2's copy) is then built and run in Verilator, and must fail its
+unit test.
 """
 
 import argparse
@@ -27,20 +28,33 @@ import run_bench  # noqa: E402
 UNITS = {
     "unit_bank_xbar_tb": ["+seed=1", "+seed=2"],
     "unit_readout_tb":   ["+case=steady +seed=1", "+case=underrun +seed=2", "+case=ends +seed=3"],
+    "unit_seq_clear_tb": ["+case=sent", "+case=underrun", "+case=plain", "+case=none"],
 }
+
+# Name, file, exact replacements, unit test and its runs that must fail. Each
+# copy takes an event straight from the sequence, as before the events were
+# registered in the soft reset's domain.
+BROKEN = [
+    ("sent_from_sequence", "seq_ctrl.sv",
+     [("      if (sent_event) begin", "      if (period_step & set_sent) begin")],
+     "unit_seq_clear_tb", ["+case=sent"]),
+    ("underrun_from_sequence", "seq_ctrl.sv",
+     [("      if (underrun_event) begin", "      if (period_step & underrun) begin")],
+     "unit_seq_clear_tb", ["+case=underrun"]),
+]
 
 SELF_TEST_UNITS = {
     "unit_bist_xbar_tb": ["+seed=1", "+seed=2"],
 }
 
-# Name, file, exact replacements, unit test that must fail. Mutant 109 of
+# As BROKEN, for release 2.2's copy, with every run. Mutant 109 of
 # sign-off's draw on release 2.2's copy holds bank 0's request read enable at
 # 1, so the bank's read-data register loads every cycle.
 SELF_TEST_BROKEN = [
     ("request_renable_0", "bank_xbar.sv",
      [("request_renable <= readout_hit[b] | outer_read;",
        "request_renable <= readout_hit[b] | ((b == 0) ? 1'b1 : outer_read);")],
-     "unit_bist_xbar_tb"),
+     "unit_bist_xbar_tb", None),
 ]
 
 
@@ -118,8 +132,8 @@ def main(argv=None):
                 print(f"{'PASS' if ok else 'FAIL'} {tool:9s} {top:18s} {run_bench.run_name(entry):22s} "
                       f"{seconds:6.1f} s{detail}", flush=True)
 
-    # Broken copies, each to be caught by its unit test in every run
-    for name, file_name, replacements, top in (SELF_TEST_BROKEN if self_test else []):
+    # Broken copies, each to be caught by its unit test in each of its runs
+    for name, file_name, replacements, top, runs in (SELF_TEST_BROKEN if self_test else BROKEN):
         if top not in chosen:
             continue
         folder = build / top / "broken"
@@ -128,7 +142,7 @@ def main(argv=None):
         cells.write_text(run_bench.cell_models(sources))
         sources += [cells, ROOT / "tests" / f"{top}.sv"]
         program = run_bench.build_verilator(sources, folder / name / "verilator", top)
-        for entry in units[top]:
+        for entry in runs or units[top]:
             output, code, seconds, log = run_bench.run_verilator(program, entry, folder / name, 1)
             _, text = run_bench.verdict(output, code, noise)
             caught = text == "BENCH FAIL"
