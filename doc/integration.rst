@@ -337,7 +337,8 @@ The minimum reset lengths are listed below.
    Reset        Minimum                   Condition
    ============ ========================= ========================================
    rst_n        8 ring_clk cycles         all three input clocks running
-   CTRL.SRST    8 ring_clk cycles         written by a frame, so 24 cycles or more
+   CTRL.SRST    8 ring_clk cycles         core_clk and in_clk running; written
+                                          by a frame, so 24 cycles or more
    ============ ========================= ========================================
 
 test_mode and scan_en select the test modes. In functional use the board

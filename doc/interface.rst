@@ -178,7 +178,8 @@ pins, that is 128 to 224 core cycles after the last transfer of the set.
 Set n+1 follows set n directly, 11,520 cycles after the strobe of set n, if it
 is complete when the last 128 cycles of set n begin. Otherwise there is an
 underrun: the tracks hold 0 after the last bit of set n, no strobe is given,
-the underrun event is raised in the last bit cycle of set n, and readout of
+the underrun event is raised at the end of the last bit cycle of set n
+(section 4.4), and readout of
 set n+1 starts with the lead-in at the later of two times, the completion of
 set n+1 and the end of the last bit of set n. The first bit then follows that
 time by 128 to 192 core cycles.
@@ -195,8 +196,10 @@ at the end of the data then counts as an underrun.
 4.4 Events
 ----------
 
-The core raises the sent event in the last bit cycle of each sub data set,
-and COUNT is increased by one for it. COUNT and STATUS.UNDERRUN take each
+The core raises the sent event of each sub data set, and the underrun event
+that follows a set, at the rising edge of trk_clk that ends the set's last bit
+cycle, the edge at which the receiver takes the last bit. COUNT is increased
+by one for each sent event. COUNT and STATUS.UNDERRUN take each
 event up to four ring_clk cycles after the core raises it, through the
 crossing into the ring clock.
 
@@ -344,7 +347,13 @@ While CTRL.SRST is 1 the core and the in_clk side of the FIFO are held in
 reset: buffered data is discarded, a run in progress ends at once with the
 tracks at 0, and in_stall is 1. The ring and its registers are not reset.
 COUNT, MASK and the sticky bits keep their values, and neither a soft reset nor its
-end creates an event. A soft reset acts one ring_clk cycle after the end of
+end creates an event. A set whose last bit cycle has ended before the soft
+reset acts is counted, with its underrun if no set follows, and a set that it
+cuts is not. A word dropped for a transfer made before the soft reset acts
+sets STATUS.OVERFLOW. core_clk and in_clk must run while SRST is 1: the
+in_clk side stops taking transfers at once and clears the word being packed
+and its side of the FIFO at the second or third rising edge of in_clk after
+the soft reset acts. A soft reset acts one ring_clk cycle after the end of
 the frame that writes it, and is held until a later write clears SRST, so it
 always lasts a whole frame (24 ring_clk cycles) or more. Its minimum length is
 eight ring_clk cycles.

@@ -313,8 +313,10 @@ interface, section 7.
 START is a toggle in the ring domain. Its synchronized edge in the core domain
 captures SETS into a core register, and start_pulse follows one cycle later.
 The core and the in_clk side report each event to the ring through the
-crossings of section 11.4, and the registers that hold those reports are reset
-by rst_n alone, so a soft reset creates no event and loses none.
+crossings of section 11.4. The registers that hold those reports are reset by
+rst_n alone, and none of them takes a partly cleared state of the soft
+reset's domain (section 11.3), so a soft reset creates no event and loses
+none that it has not cut short.
 
 11. Clocks, resets and modes
 ============================
@@ -364,7 +366,10 @@ The three modes below are set at the pads test_mode and scan_en.
 rst_n is asserted asynchronously in every domain and released by a rst_sync of
 two registers in each. A rst_sync whose input also carries the soft reset is
 cleared by the AND of rst_n and the inverse of CTRL.SRST, which is a ring
-domain register. The five reset synchronizers are listed below.
+domain register. u_rst_in_data, a rst_follow, is cleared by rst_n and
+otherwise follows u_rst_in through two registers of its own, so that a soft
+reset asserts it on an in_clk edge. The six reset synchronizers are listed
+below.
 
 .. table:: Reset synchronizers
 
@@ -375,15 +380,58 @@ domain register. The five reset synchronizers are listed below.
                                                       and the core-side receivers of ring crossings
    u_rst_core        core_clk       rst_n or SRST     the rest of the core, with the FIFO's read
                                                       side and the track output registers
-   u_rst_in_hard     in_clk mux     rst_n             overflow report (ovf_req) and its
+   u_rst_in_hard     in_clk mux     rst_n             in_stall, overflow report (ovf_req) and its
                                                       acknowledge synchronizer
-   u_rst_in          in_clk mux     rst_n or SRST     pad capture, packer, FIFO write side, in_stall
+   u_rst_in          in_clk mux     rst_n or SRST     the two reset-release registers, which raise
+                                                      in_stall and stop the capture
+   u_rst_in_data     in_clk mux     rst_n, or         pad capture, packer, FIFO write side, read
+                                    u_rst_in two      pointer synchronizer
+                                    edges later
    u_rst_ring        ring_clk mux   rst_n             ring_slave
    ================= ============== ================= ===============================================
 
 A soft reset therefore leaves the ring and the event sources untouched. In the
-test modes each rst_sync passes rst_n straight to its output through a kit
-multiplexer, so the soft reset has no effect and all resets follow rst_n. What
+test modes each rst_sync and rst_follow passes rst_n straight to its output
+through a kit multiplexer, so the soft reset has no effect and all resets
+follow rst_n.
+
+A soft reset's clear leaves u_rst_core and u_rst_in asynchronously to
+core_clk and in_clk and reaches their loads one after another, in the order
+of the reset tree. While it travels, the registers behind it hold a state
+that the design never holds otherwise. No register that rst_n alone resets
+takes such a state. Each takes at most one register of the soft reset's
+asynchronous domain, which the clear can only take to its reset value, or
+is held at a constant while SRST is 1:
+
+- sent_toggle and underrun_toggle take sent_event and underrun_event, which
+  seq_ctrl registers at the step edge of a set's last bit cycle. The toggles
+  therefore change at the next edge, when the last bit cycle ends, and a set
+  whose last bit cycle the clear cuts is neither counted nor followed by an
+  underrun. A register that takes a partly cleared state at an edge is itself
+  cleared before the next edge, since the recovery and removal checks keep
+  every load of a reset tree within one period of the others.
+- run_active_core in the ring takes run_active, and fifo_filled_core takes
+  fifo_filled, which dsf_core registers from the FIFO's pointers.
+- in_stall takes reset_release[0] and the FIFO's write side, and
+  overflow_pulse takes the write side alone. The write side is cleared by
+  u_rst_in_data at the second or third in_clk edge after the clear reaches
+  u_rst_in, when reset_release[0] has already held in_stall at 1 and
+  reset_release[1] has stopped the capture, so that no word is complete. A
+  transfer made before the soft reset still completes and reports its word.
+- In release 2.2, done_toggle takes finish_event, which mbist_seq registers
+  one cycle ahead and which equals finish (assertion finish_event_equal in
+  the RTL); each bit of BANKFAIL in the ring takes one engine's flag, and
+  FAIL, which takes all eight, is held at 0 while SRST is 1.
+
+``make check-soft-reset`` (``checks/soft_reset_cone.py``) reads a tree's RTL
+into single-bit gates and checks this rule for every register that rst_n
+alone resets; it runs in each release's own checks and in CI, and
+``checks/test_soft_reset_cone.py`` shows it failing on copies that take an
+event, STATUS.EMPTY or the write side's clear from the partly cleared state.
+The unit test ``tests/unit_seq_clear_tb.sv`` (``make unit-tests``) lets the
+clear reach some of seq_ctrl's registers 0.5 ns before a core_clk edge and
+the rest 0.5 ns after it, and checks that no sent or underrun event is
+raised; a copy that toggles on the sequencer's state fails it. What
 each reset does at the pins, its minimum length, and when each port accepts
 its first transfer are specified in mallee-DSF interface, section 6.
 
@@ -405,16 +453,18 @@ with its scheme.
    SETS                         ring_clk    core_clk    captured on the synchronized START edge
    soft reset (CTRL.SRST)       ring_clk    core_clk,   reset scheme through u_rst_core and
                                             in_clk      u_rst_in, asynchronous assertion and
-                                                        synchronized release
+                                                        synchronized release; u_rst_in_data
+                                                        follows u_rst_in through two registers
    rst_n                        pad         every       reset scheme, one rst_sync per reset
                                             domain
-   sub data set sent            core_clk    ring_clk    toggle (sent_toggle), sync_2ff
-   underrun                     core_clk    ring_clk    toggle (underrun_toggle), sync_2ff
+   sub data set sent            core_clk    ring_clk    toggle (sent_toggle) on sent_event, sync_2ff
+   underrun                     core_clk    ring_clk    toggle (underrun_toggle) on underrun_event,
+                                                        sync_2ff
    overflow                     in_clk      ring_clk    toggle (ovf_req), sync_2ff, with an
                                                         acknowledge
    overflow acknowledge         ring_clk    in_clk      toggle (ovf_ack), sync_2ff in in_port
    run active                   core_clk    ring_clk    level (run_active), sync_2ff
-   FIFO empty                   core_clk    ring_clk    level (fifo_empty), sync_2ff
+   FIFO empty                   core_clk    ring_clk    level (fifo_filled), sync_2ff
    ============================ =========== =========== ===============================================
 
 The sent and underrun toggles change at most once in a sub data set (115.2
