@@ -324,7 +324,7 @@ core_clk, in_clk and ring_clk, holds rst_n low for at least eight ring_clk
 cycles (320 ns at 25 MHz, longer at a slower ring clock) and then releases
 it. The ring slave recognizes a start bit from the third rising edge of
 ring_clk after the release, the input port accepts halfwords from the first
-rising in_clk edge after in_stall is seen at 0, and a START is accepted in
+rising in_clk edge at which in_stall is 0, and a START is accepted in
 any frame after the reset has ended. The soft reset (CTRL.SRST) resets the core and the
 input port but not the ring, and lasts at least eight ring_clk cycles, a whole
 frame in practice. Both are specified in mallee-DSF interface, section 6.

@@ -89,9 +89,13 @@ rows 40 to 47 carry the outer parity. The figures below fix the format.
                                in order (row 0 highest degree); row 40+i holds
                                remainder coefficient p(7-i)
    inner code                  row byte j (0 to 463) is byte j mod 8 of word j/8;
-                               codeword A takes even j, B odd j, RS(240,232) each
+                               codeword A takes even j and B odd j, in
+                               increasing j, the first byte highest degree;
+                               RS(240,232) each
    row on a track              464 row bytes in order, then A.p7, B.p7, A.p6,
-                               B.p6 ... A.p0, B.p0: 480 bytes, 3,840 bits
+                               B.p6 ... A.p0, B.p0: 480 bytes, 3,840 bits; A.pi
+                               and B.pi are the coefficients of x^i of the two
+                               remainders
    bit order                   most significant bit of each byte first
    track of a row              row r of sub data set n goes to track (r+n) mod 16;
                                n counts from 0 at each START
@@ -124,18 +128,22 @@ sets it to 1 at once. A soft reset raises it at the first rising edge of
 in_clk after the soft reset begins, and it stays 1 until the in_clk side has
 left reset. Transfers made while the in_clk side is in reset are ignored
 whatever in_stall shows. Out of reset it is 1 while the FIFO's free space,
-counted from the read pointer as seen in the in_clk domain and including the
-word being packed, is at or below the skid allowance of two words. The sender synchronizes
-in_stall in its own time and may make at most 8 transfers after the rising
-edge at which in_stall rises, until it has seen in_stall fall again. A sender
-that keeps to this rule loses no data.
+counted from the read pointer as seen in the in_clk domain and including a
+word of which one to three halfwords have arrived, is at or below the skid
+allowance of two words. The sender synchronizes in_stall in its own time and
+may make at most 8 transfers after the rising edge at which in_stall rises,
+until it has seen in_stall fall again. Outside a reset, a sender that keeps
+to this rule loses no data.
 
 3.3 Overflow
 ------------
 
 When a word is complete and the FIFO is full, the word is dropped, the next
-transfer starts a new word, and STATUS.OVERFLOW is set. Transfers made while
-the in_clk side is in reset are ignored and set no flag.
+transfer starts a new word, and STATUS.OVERFLOW is set. STATUS.OVERFLOW is
+set within two in_clk and four ring_clk cycles of the transfer that completes
+the dropped word, or five and eight while the report of an earlier drop is
+unacknowledged. Transfers made while the in_clk side is in reset are ignored
+and set no flag.
 
 3.4 Words outside a run
 -----------------------
@@ -173,7 +181,9 @@ core cycles after the in_clk edge of its last transfer, where the core is
 already waiting for that word. A lead-in of 128 cycles, in
 which the first words are fetched, comes before the first bit, and the first
 bit follows the completion of the set by 128 to 192 core cycles. Seen at the
-pins, that is 128 to 224 core cycles after the last transfer of the set.
+pins, that is 128 to 224 core cycles after the last transfer of the set. The
+first bits of all sub data sets since the core's reset ended lie a whole
+number of 64-cycle rounds apart.
 
 Set n+1 follows set n directly, 11,520 cycles after the strobe of set n, if it
 is complete when the last 128 cycles of set n begin. Otherwise there is an
@@ -246,8 +256,9 @@ writes. BIST exists in release 2.2 alone.
    ===== ======== ====== ======================================================
    Addr  Name     Bits   Function
    ===== ======== ====== ======================================================
-   0     CTRL     0      write 1: START a run, if none is active and SRST is 0;
-                         read: RUN, 1 while a run is active
+   0     CTRL     0      write 1: START a run, if RUN and SRST are 0 when the
+                         write takes effect; read: RUN, 1 while a run is
+                         active
    0     CTRL     1      SRST, soft reset, read and write
    1     STATUS   0      OVERFLOW, sticky, write 1 to clear
    1     STATUS   1      EMPTY, the FIFO is empty, read only
@@ -258,16 +269,18 @@ writes. BIST exists in release 2.2 alone.
                          rst_n
    4     MASK     2      UNDERRUN enable onto fault, read and write, 1 after
                          rst_n
-   5     BIST     0      write 1: START the memory self-test, if no run is
-                         active, SRST is 0 and no test runs; read: BUSY, 1
-                         while the test runs
+   5     BIST     0      write 1: START the memory self-test, if RUN, SRST and
+                         BUSY are 0 when the write takes effect; read: BUSY,
+                         1 while the test runs
    5     BIST     1      DONE, read only, 1 from the end of a completed test
                          until the next START, SRST or rst_n
-   5     BIST     2      FAIL, read only, 1 if a bank failed in the last
-                         completed test
+   5     BIST     2      FAIL, read only, 1 if a bank failed in the completed
+                         test that DONE shows; cleared as DONE is
    5     BIST     3      INVERT, read and write: the test expects the
                          complement of every word, so every working bank fails
    5     BIST     15:8   BANKFAIL, read only, bit 8 + b set if bank b failed
+                         in the completed test that DONE shows; cleared as
+                         DONE is
    ===== ======== ====== ======================================================
 
 fault is 1 one ring_clk cycle after a sticky bit is 1 while its MASK enable is
@@ -278,9 +291,9 @@ shows them all. A MASK write changes the enables one ring_clk cycle after bit
 set to 1 by rst_n and is not touched by a soft reset, a controller that never
 writes it sees the fault of release 1.0, where MASK does not exist and fault
 is 1 one cycle after either sticky bit is set. The core reports a sent set and an underrun at most once
-in 11,520 core cycles, and the ring samples each report within three ring_clk
-cycles, so ring_clk must not be slower than 100 kHz for every report to
-count. STATUS.EMPTY and CTRL.RUN reach the ring through
+in 11,520 core cycles, and the ring takes each report within the four
+ring_clk cycles of section 4.4, so ring_clk must not be slower than 100 kHz
+for every report to count. STATUS.EMPTY and CTRL.RUN reach the ring through
 synchronizers and lag the core by up to four ring_clk cycles.
 
 5.3 Starting a run
@@ -288,8 +301,9 @@ synchronizers and lag the core by up to four ring_clk cycles.
 
 A write of CTRL with bit 0 set starts a run: the sub data set count n returns
 to 0, set 0 is filled into buffer half 0, and the core begins to take words
-from the FIFO. RUN reads 1 from the next frame on. A START while a run is
-active, while SRST is 1, or in the same write that sets SRST, is ignored.
+from the FIFO. RUN reads 1 from the next frame on. A START while RUN reads 1,
+while SRST is 1 (the write that clears it included), or in the same write
+that sets SRST, is ignored.
 
 5.4 Memory self-test
 --------------------
@@ -307,7 +321,9 @@ A production test runs it as follows:
 
 1. After rst_n, write BIST with 0001h (START). A read of BIST in any later
    frame shows BUSY = 1.
-2. Read BIST until BUSY is 0, which takes at least 165 us at 8.0 ns.
+2. Read BIST until BUSY is 0, which takes about 164.1 us at 8.0 ns with
+   ring_clk at 25 MHz, longer at a slower ring clock by the report's
+   crossing.
 3. DONE = 1 and FAIL = 0 pass every bank. FAIL = 1 with BANKFAIL bit 8 + b
    set marks bank b as failed: at least one cell, address or read path of
    that bank did not hold the written value.
@@ -315,8 +331,8 @@ A production test runs it as follows:
    test ends with FAIL = 1 and BANKFAIL = FFh, which shows that each bank's
    compare and fail flag can set. Write 0000h to clear INVERT.
 
-A START is refused while a run is active, while SRST is 1, and while the
-test runs. A refused START changes nothing but INVERT. A write of BIST while
+A START is refused while RUN reads 1, while SRST is 1, and while the test
+runs. A refused START changes nothing but INVERT. A write of BIST while
 the test runs has no effect, INVERT included, and a CTRL START is refused
 while BUSY is 1, so RUN stays 0. The test overwrites both buffer halves, but
 a run does not depend on the banks' contents, so a run after the test gives
@@ -337,7 +353,7 @@ stage synchronizer in each. It must be held low for at least eight ring_clk
 cycles (320 ns) with all three input clocks running, which covers every
 synchronizer, pipeline and handshake in the chip. It returns every register to
 its reset value: the registers to 0 and the MASK enables to 1, the FIFO to
-empty, the tracks and trk_strobe to 0, ring_out and fault to 0, and in_stall
+empty, so STATUS.EMPTY reads 1, the tracks and trk_strobe to 0, ring_out and fault to 0, and in_stall
 to 1.
 
 6.2 Soft reset
@@ -345,7 +361,8 @@ to 1.
 
 While CTRL.SRST is 1 the core and the in_clk side of the FIFO are held in
 reset: buffered data is discarded, a run in progress ends at once with the
-tracks at 0, and in_stall is 1. The ring and its registers are not reset.
+tracks at 0, and in_stall is 1. The sender then starts again with the first
+halfword of a sub data set. The ring and its registers are not reset.
 COUNT, MASK and the sticky bits keep their values, and neither a soft reset nor its
 end creates an event. A set whose last bit cycle has ended before the soft
 reset acts is counted, with its underrun if no set follows, and a set that it
@@ -363,12 +380,14 @@ eight ring_clk cycles.
 
 No port accepts a transfer while the logic behind it is in reset. After rst_n
 rises, the ring slave recognizes a start bit from the third rising edge of
-ring_clk on, and ignores ring_in before it. After rst_n rises or SRST is
+ring_clk on, and ignores ring_in before it, which ring_out does not repeat:
+ring_out holds 0 until it repeats the bit of that edge. After rst_n rises or SRST is
 cleared, in_stall falls at the fourth rising edge of in_clk, counted from the
 first edge after the release. A release that comes so close before an edge
 that the synchronizer cannot resolve it moves the fall to the fifth edge. The
-input port accepts transfers from the first rising edge of in_clk after
-in_stall is seen at 0. A START is accepted in any frame after the reset has
+input port accepts transfers from the first rising edge of in_clk at which
+in_stall is 0, and ignores every transfer before it, skid transfers included.
+A START is accepted in any frame after the reset has
 ended.
 
 7. Requests that meet

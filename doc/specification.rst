@@ -1498,16 +1498,16 @@ listed below.
    ====== ============ =========== ================================================
    Bits   Name         Access      Function
    ====== ============ =========== ================================================
-   0      START / BUSY write, read write 1: start the test, if no run is active or
-                                   pending, SRST is 0 and BUSY is 0; read: 1 from
-                                   the accepted START to the end of the test
+   0      START / BUSY write, read write 1: start the test, if RUN, SRST and BUSY
+                                   are 0 when the write takes effect; read: 1
+                                   from the accepted START to the end of the test
    1      DONE         read        1 from the end of a completed test until the
                                    next accepted START, SRST or rst_n
-   2      FAIL         read        OR of BANKFAIL
+   2      FAIL         read        OR of BANKFAIL; cleared as DONE is
    3      INVERT       read, write taken by each write while BUSY is 0; the
                                    compare expects the complement of every word
-   15:8   BANKFAIL     read        bit 8 + b: bank b failed in the last completed
-                                   test
+   15:8   BANKFAIL     read        bit 8 + b: bank b failed in the completed test
+                                   that DONE shows; cleared as DONE is
    ====== ============ =========== ================================================
 
 BUSY is the ring's own state. It is set by the accepted START and cleared by
@@ -2011,7 +2011,7 @@ A_BIST_MEN is low in the lead-in and tail cycles, and the test takes
 20,493 cycles from the core edge that takes START to the end-of-test report
 (mallee-DSF interface, section 5.4). A_BIST_CLK is on the A_CLK net, so
 both clock pins toggle every cycle. A_MEN, A_WEN and A_REN stay low, since a
-START is refused while a run is active, and A_CLK meets its idle condition
+START is refused while RUN reads 1, and A_CLK meets its idle condition
 at 0 pJ. The access energy therefore lies on A_BIST_CLK alone. Note that the
 Liberty has no condition on A_BIST_EN, and would charge both clock pins in a
 cycle in which both ports were enabled.
