@@ -15,6 +15,7 @@ module proof_read_pointer
   input  logic        in_clk,
   input  logic        core_clk,
   input  logic        in_rst_n,
+  input  logic        in_data_rst_n,
   input  logic        in_hard_rst_n,
   input  logic        core_rst_n,
   input  logic        core_hard_rst_n,
@@ -111,6 +112,7 @@ module proof_read_pointer
   in_port u_release (
     .in_clk        (in_clk),
     .in_rst_n      (in_rst_n),
+    .in_data_rst_n (in_data_rst_n),
     .in_hard_rst_n (in_hard_rst_n),
     .in_data       (in_data),
     .in_valid      (in_valid),
@@ -130,6 +132,7 @@ module proof_read_pointer
   in_port_mutant u_copy (
     .in_clk        (in_clk),
     .in_rst_n      (in_rst_n),
+    .in_data_rst_n (in_data_rst_n),
     .in_hard_rst_n (in_hard_rst_n),
     .in_data       (in_data),
     .in_valid      (in_valid),

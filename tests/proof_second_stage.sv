@@ -388,6 +388,8 @@ module proof_second_stage
     assert (u_release_ring.underrun_toggle_previous == u_copy_ring.underrun_toggle_previous);
 
     // Core side
+    assert (u_release_seq.sent_event == u_copy_seq.sent_event);
+    assert (u_release_seq.underrun_event == u_copy_seq.underrun_event);
     assert (u_release_seq.held_sets == u_copy_seq.held_sets);
     assert (u_release_seq.fill_count == u_copy_seq.fill_count);
     assert (u_release_seq.read_count == u_copy_seq.read_count);
@@ -423,6 +425,7 @@ module proof_second_stage
     assert (u_release_ring.bist_done_previous == u_copy_ring.bist_done_previous);
 
     assert (u_release_mbist.running == u_copy_mbist.running);
+    assert (u_release_mbist.finish_event == u_copy_mbist.finish_event);
     assert (u_release_mbist.phase == u_copy_mbist.phase);
     assert (u_release_mbist.run_invert == u_copy_mbist.run_invert);
     assert (u_release_mbist.lead_count == u_copy_mbist.lead_count);
