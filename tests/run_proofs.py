@@ -8,9 +8,17 @@ from the release's module, from a start of zeros, with clocks, resets and
 inputs free but for the harness's stated assumptions. A register that is
 never reset is clocked as before and never cleared, an expression stuck at 1
 is replaced by 1, and an inverted register bit is inverted wherever it is
-read, its hold path included, as in the netlist that sign-off mutates. Most
-proofs are by k-induction on the invariant that the harness states, those
-that carry the outer encoder's parity update twice by ABC's dprove.
+read, its hold path included, as in the netlist that sign-off mutates. A
+register of a module too large to prove whole (dsf_core's fifo_filled) is
+taken with its always_ff block into a module of its own, once as the release
+has it and once changed. Most proofs are by k-induction on the invariant
+that the harness states; those that carry the outer encoder's parity update
+twice, and fifo_filled's, by ABC's dprove.
+
+Each proof names the survivor of sign-off's draw on the tree's RTL that it
+answers. Proofs of survivors of an earlier draw name that draw's commit:
+the RTL has changed since, the draw with it, and the mutants they answer are
+no longer drawn.
 
 With --bad, each copy is changed in a way that alters its behaviour instead
 (a register or expression stuck at 0, or an inverted bit whose register
@@ -47,6 +55,7 @@ import run_bench  # noqa: E402
 PROOFS = {
     "byte_start": {
         "mutant":   105,
+        "draw":     "64fad5f",
         "module":   "rd_sched",
         "change":   ("never reset", "byte_start"),
         "harness":  "tests/proof_byte_start.sv",
@@ -56,6 +65,7 @@ PROOFS = {
     },
     "read_valid": {
         "mutant":   106,
+        "draw":     "64fad5f",
         "module":   "outer_enc",
         "change":   ("never reset", "read_valid"),
         "harness":  "tests/proof_read_valid.sv",
@@ -64,7 +74,7 @@ PROOFS = {
         "search":   32,
     },
     "stage_enable": {
-        "mutant":   20,
+        "mutant":   21,
         "module":   "outer_enc",
         "change":   ("stuck at 1", "word_valid | stage_a_valid"),
         "harness":  "tests/proof_stage_enable.sv",
@@ -75,7 +85,7 @@ PROOFS = {
         "searcher": "abc bmc3",
     },
     "second_stage": {
-        "mutant":   22,
+        "mutant":   23,
         "module":   "rst_sync",
         "change":   ("never reset", "second_stage"),
         "harness":  "tests/proof_second_stage.sv",
@@ -86,6 +96,7 @@ PROOFS = {
     },
     "ring": {
         "mutant":   30,
+        "draw":     "64fad5f",
         "module":   "trk_enc",
         "change":   ("never reset", "ring[0]"),
         "harness":  "tests/proof_ring.sv",
@@ -94,8 +105,19 @@ PROOFS = {
         "depth":    2,
         "search":   40,
     },
+    "fifo_filled": {
+        "mutant":   7,
+        "module":   "dsf_core",
+        "block":    ("fifo_filled", ["core_clk", "core_rst_n", "fifo_valid"]),
+        "change":   ("never reset", "fifo_filled"),
+        "harness":  "tests/proof_fifo_filled.sv",
+        "rtl":      ["rtl/dsf_pkg.sv", "rtl/rst_sync.sv", "rtl/sync_2ff.sv", "rtl/ring_slave.sv"],
+        "cells":    ["sg13g2_mux2_1"],
+        "engine":   "dprove",
+        "search":   40,
+    },
     "read_pointer": {
-        "mutant":   100,
+        "mutant":   102,
         "module":   "in_port",
         "change":   ("inverted", "read_pointer[3]"),
         "harness":  "tests/proof_read_pointer.sv",
@@ -106,21 +128,22 @@ PROOFS = {
     },
 }
 
-# Survivors of sign-off's draw on release 2.2's copy. Mutants 23, 27 and 104
-# are the changes of release 1.1's 20, 22 and 100, on units whose ports the
-# copy changes. Mutant 16 inverts the first stage of one synchronizer alone,
+# Survivors of sign-off's draw on release 2.2's copy. Mutants 24, 28, 106 and
+# 9 are the changes of release 1.1's 21, 23, 102 and 7, on units whose ports
+# the copy changes. Mutant 17 inverts the first stage of one synchronizer alone,
 # so the copy of sync_2ff is taken into a copy of the ring slave in that
 # instance only. Its bad copy keeps the inversion and lets the ring take the
 # end-of-test report without BUSY.
 SELF_TEST_PROOFS = {
-    "stage_enable": dict(PROOFS["stage_enable"], mutant=23),
-    "second_stage": dict(PROOFS["second_stage"], mutant=27,
+    "stage_enable": dict(PROOFS["stage_enable"], mutant=24),
+    "second_stage": dict(PROOFS["second_stage"], mutant=28,
                          rtl=PROOFS["second_stage"]["rtl"] + ["rtl/mbist_seq.sv", "rtl/clk_gate.sv"],
                          cells=["sg13g2_mux2_1", "sg13g2_slgcp_1"]),
-    "read_pointer": dict(PROOFS["read_pointer"], mutant=104,
+    "read_pointer": dict(PROOFS["read_pointer"], mutant=106,
                          rtl=PROOFS["read_pointer"]["rtl"] + ["rtl/clk_gate.sv"], cells=["sg13g2_slgcp_1"]),
+    "fifo_filled": dict(PROOFS["fifo_filled"], mutant=9),
     "done_sync": {
-        "mutant":   16,
+        "mutant":   17,
         "module":   "sync_2ff",
         "change":   ("inverted", "first_stage"),
         "instance": ("ring_slave", "u_bist_done_sync"),
@@ -241,6 +264,22 @@ def mutant_copy(text, module, change, bad=False):
     return head + "endmodule" + tail
 
 
+def extracted_block(text, parent, register, ports):
+    """The parent's always_ff block that assigns the register, as a module
+    PARENT_REGISTER of its own with the given one-bit inputs and the
+    register as its output."""
+    assigns = list(re.finditer(rf"^\s*{register}\s*<=", text, re.M))
+    if not assigns:
+        raise SystemExit(f"run_proofs: {parent}: no assignments of {register}")
+    assign = assigns[0]
+    headers = list(re.finditer(r"^( *)always_ff\b[^\n]*\bbegin\s*$", text[:assign.start()], re.M))
+    header = headers[-1]
+    end = re.compile(rf"^{header.group(1)}end\s*$", re.M).search(text, assign.end())
+    block = text[header.start():end.end()]
+    inputs = "".join(f"  input  logic {port},\n" for port in ports)
+    return f"module {parent}_{register} (\n{inputs}  output logic {register}\n);\n\n{block}\n\nendmodule\n"
+
+
 def parent_copy(text, parent, module, instance):
     """The parent renamed to PARENT_mutant, with one instance of the module
     taken from the module's copy."""
@@ -340,7 +379,16 @@ def run_proof(name, entry, bad, tree, defines):
     folder.mkdir(parents=True, exist_ok=True)
     module = entry["module"]
     edited = bad and "bad" in entry
-    copy = mutant_copy((tree / f"rtl/{module}.sv").read_text(), module, entry["change"], bad and not edited)
+    source = (tree / f"rtl/{module}.sv").read_text()
+    release = ""
+    if "block" in entry:
+        # A register of a module too large to prove whole: its block, as
+        # the release has it and as the copy changes it
+        register, ports = entry["block"]
+        source = extracted_block(source, module, register, ports)
+        module = f"{module}_{register}"
+        release = source
+    copy = release + mutant_copy(source, module, entry["change"], bad and not edited)
     if "instance" in entry:
         parent, instance = entry["instance"]
         copy += "\n" + parent_copy((tree / f"rtl/{parent}.sv").read_text(), parent, module, instance)
@@ -397,7 +445,8 @@ def main(argv=None):
             status, log = run.result()
             ok = status == expected
             failed += not ok
-            print(f"{'PASS' if ok else 'FAIL'} {name:12s} mutant {proofs[name]['mutant']:3d}  proof {status}, "
+            draw = f" of the draw at {proofs[name]['draw']}" if "draw" in proofs[name] else ""
+            print(f"{'PASS' if ok else 'FAIL'} {name:12s} mutant {proofs[name]['mutant']:3d}{draw}  proof {status}, "
                   f"expected {expected}  ({log})", flush=True)
     print(f"Proofs: {time.time() - began:.0f} s")
     print(f"{len(chosen) - failed} passed, {failed} failed")
