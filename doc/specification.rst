@@ -778,32 +778,45 @@ join and is not run.
 17.1 Surviving mutants of sign-off's draw
 -----------------------------------------
 
-Sign-off's own draw leaves mutants 20, 22 and 30 of all mutants and 100 and
-110 of the control mutants alive on all three releases, so its figures stay
-at 27/30 and 18/20 (runs 008, 011 and 018). Four of them are proved to
-change no output, each by a harness that drives the release's unit and the
-mutant's copy side by side, and 110 is caught by the readout unit test.
-Sign-off's mutant figures take the chip's bench only, so it still counts all
-five as survivors. They are listed below.
+Sign-off's draw on the RTL of commit aa371ff, which registers the soft
+reset's events and the FIFO's state for STATUS.EMPTY (section 11.3), leaves
+mutants 7, 21 and 23 of all mutants and 102 of the control mutants alive on
+releases 1.0 and 1.1, so their figures are 27/30 and 19/20 (run 026). Each
+is proved to change no output, by a harness that drives the release's unit
+and the mutant's copy side by side. Mutants 21, 23 and 102 make the changes
+that mutants 20, 22 and 100 of the draw on the RTL before made, and their
+proofs are those of that draw. Sign-off's mutant figures take the chip's
+bench only, so it still counts all four as survivors. They are listed
+below.
 
 .. table:: Survivors of sign-off's draw
 
    ====== ============================================ ================================
    Mutant Change                                       Covered by
    ====== ============================================ ================================
-   20     the outer encoder's stage enable stuck at 1  ``tests/proof_stage_enable.sv``
-   22     the second register of u_rst_core_hard       ``tests/proof_second_stage.sv``
+   7      dsf_core's fifo_filled never reset           ``tests/proof_fifo_filled.sv``
+   21     the outer encoder's stage enable stuck at 1  ``tests/proof_stage_enable.sv``
+   23     the second register of u_rst_core_hard       ``tests/proof_second_stage.sv``
           never reset
-   30     the first entry of track encoder 2's parity  ``tests/proof_ring.sv``
-          ring never reset, the second keeping its
-          clear
-   100    bit 3 of the FIFO read pointer inverted      ``tests/proof_read_pointer.sv``
+   102    bit 3 of the FIFO read pointer inverted      ``tests/proof_read_pointer.sv``
           wherever it is read
-   110    the core's own refusal of START during a run ``tests/unit_readout_tb.sv``,
-          removed                                      START pulse in mid-run
    ====== ============================================ ================================
 
-The harness of mutant 20 holds outer_enc with its own crossbar on each side,
+The harness of mutant 7 takes fifo_filled's block out of dsf_core twice, as
+the release has it and without its reset, each feeding a ring slave's
+STATUS.EMPTY report, with the core's reset synchronizers as in the core. The
+copy keeps its value from the start of a soft reset to the next core_clk
+edge, where it takes the FIFO's state, empty in reset, so the report
+register in the ring differs for one core cycle after that edge. A soft
+reset starts at a ring_clk edge, and the ring samples the report at its
+next edge, which comes at least three core_clk edges later at ring_clk's
+highest 25 MHz against core_clk's 100 or 125 MHz. Under that assumption,
+with rst_n spanning two core_clk edges and the FIFO empty while the core is
+in reset, ABC's dprove shows that the ring's outputs and the synchronized
+report never differ. Without the clock assumption the proof fails, so the
+mutant is equivalent only within the interface.
+
+The harness of mutant 21 holds outer_enc with its own crossbar on each side,
 fed by fill_ctrl on seq_ctrl's slot counter, with the FIFO, the fill
 permission, the readout requests, the bank words, clock and reset free.
 ABC's dprove shows that the bank requests, the readout words and loads, the
@@ -812,7 +825,7 @@ loads at a frame edge with no word in flight, which leaves its valid flag
 clear, so it differs only while it is not read. With the enable stuck at 0
 instead, a bounded search finds the bank addresses differing.
 
-The harness of mutant 22 holds both hard reset synchronizers, each with the
+The harness of mutant 23 holds both hard reset synchronizers, each with the
 ring slave and seq_ctrl that it resets and its own core reset synchronizer,
 with ring_in, the signals of the FIFO and the outer encoder, and both clocks
 free. rst_n must span two core_clk edges there, where mallee-DSF interface,
@@ -821,13 +834,7 @@ core_clk edge of rst_n, and until then every register that reads it is held
 by the ring or core reset. A shorter rst_n makes ring_out differ, so the
 mutant is equivalent only within the interface.
 
-The harness of mutant 30 holds rd_sched and both encoders, with core_rst_n
-from the core's synchronizer out of a free reset. The synchronizer keeps
-core_rst_n low over at least one core_clk edge, which loads the cleared
-second entry into the first, and rd_sched reads no byte start until then. A
-core_rst_n driven straight from a free reset makes the track bit differ.
-
-The harness of mutant 100 holds in_port and its copy, popped by one
+The harness of mutant 102 holds in_port and its copy, popped by one
 fill_ctrl on seq_ctrl's slot counter, with both clocks, the three resets and
 every other input free. The pointer holds its value through a multiplexer
 that reads its own output, so the stored bit flips at every core_clk edge
@@ -835,14 +842,17 @@ without a pop and always equals the true bit exclusive-or bit 0 of the slot
 counter. Pops come only in phase 3, where the counter is odd, so every pop
 reads the true pointer.
 
-Mutant 110 removes the core's own refusal of START during a run. The ring
-slave refuses START while CTRL.RUN is 1, and RUN covers the core's run from
-the accepted START until the core's run flag falls, so no pin shows the
-change. The readout unit test catches it with a START pulse in mid-run.
+The draw on the RTL before left two more survivors, 30 (the first entry of
+track encoder 2's parity ring never reset) and control mutant 110 (the
+core's own refusal of START during a run removed), which the draw of aa371ff
+does not hold. ``tests/proof_ring.sv`` still proves that mutant 30 changes
+no output, and the readout unit test still catches 110 with a START pulse in
+mid-run.
 
 ``make proofs`` runs the proofs of sections 17.1 and 17.2, and each proof
 again on a copy changed to alter the behaviour, where it must fail at an
-output. It takes about 7 minutes, 5.5 of them for mutant 106.
+output. It takes about 7 minutes, 5.5 of them for mutant 106 of section
+17.2.
 
 17.2 Surviving mutants of further draws
 ---------------------------------------
@@ -888,10 +898,10 @@ The testbench's reference model covers the data path only, so the fault
 mask of release 1.1 needs nothing there, and the bench's own model of the
 ring follows MASK.
 
-On release 2.1's gated copy the draw caught 28 of 30 mutants and 18 of 20
-control mutants (run 020). Its survivors 21, 23, 101 and 110 are the changes
-of release 1.1's survivors 20, 22, 100 and 110, in logic that the gating
-patch does not touch, so the proofs and the unit test above cover them. No
+On release 2.1's gated copy the draw on the RTL of aa371ff catches 27 of 30
+mutants and 19 of 20 control mutants (run 026). Its survivors 7, 22, 24 and
+103 are the changes of release 1.1's survivors 7, 21, 23 and 102, in logic
+that the gating patch does not touch, so the proofs above cover them. No
 mutant of the gating logic survived. A gate held open would change no
 output, only the power, so the bench cannot see it. Sign-off's equivalence
 of the netlist with the gated RTL and its power of the layout stand for it.
@@ -1760,33 +1770,40 @@ run.
 21.5.1 Surviving mutants of sign-off's draw
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Sign-off's draw on the patched copy (``make bist-function`` at 6c5bde0)
-catches 26 of 30 mutants and 18 of 20 control mutants, over the bars of 85%
-and 70%. Its six survivors are answered as listed below. Mutants 23, 27 and
-104 are the changes of release 1.1's survivors 20, 22 and 100 (section
-17.1) on units whose ports release 2.2 changes. Their harnesses read the
-copy's ports with SELF_TEST defined, which ``tests/run_proofs.py --root``
-does for a tree that holds the self-test. Sign-off's figures take the chip's
-bench only, so it still counts all six as survivors.
+Sign-off's draw on the patched copy of commit aa371ff catches 25 of 30
+mutants and 19 of 20 control mutants (run 026), under the bar of 85% for
+all mutants and over that of 70% for the control mutants. Its six survivors
+are answered as listed below. Mutants 9, 24, 28 and 106 are the changes of
+release 1.1's survivors 7, 21, 23 and 102 (section 17.1) on units whose ports
+release 2.2 changes. Their harnesses read the copy's ports with SELF_TEST
+defined, which ``tests/run_proofs.py --root`` does for a tree that holds the
+self-test. Sign-off's figures take the chip's bench only, so it still counts
+all six as survivors, and the item stands as a ``tool:`` row of
+``signoff/pending``: five of the six change no output within the interface,
+and mutant 14 shows only with a faulty array, which sign-off's bench may not
+make. A bench case with a cell of bank 5 held at 0 by a module bound into
+the array model catches mutant 14 in both simulators, which gives 26 of 30,
+but sign-off's design check fails a bench that reaches inside the design
+(bench/inside), so it stands outside the build as ``bist/bank_fault.patch``.
 
 .. table:: Survivors of sign-off's draw on release 2.2
 
    ====== ============================================ ===================================
    Mutant Change                                       Covered by
    ====== ============================================ ===================================
-   13     compare bit 44 of bank 5's engine held at 0  ``tests/unit_mbist_tb.sv``, compare
-                                                       bits 61
-   16     the first stage of the end-of-test report's  ``tests/proof_done_sync.sv``
+   9      dsf_core's fifo_filled never reset           ``tests/proof_fifo_filled.sv``
+   14     compare bit 44 of bank 5's engine held at 0  ``tests/unit_mbist_tb.sv``, compare
+                                                       bits 61; ``bist/bank_fault.patch``
+   17     the first stage of the end-of-test report's  ``tests/proof_done_sync.sv``
           synchronizer read inverted
-   23     the outer encoder's stage enable stuck at 1  ``tests/proof_stage_enable.sv``
-   27     the second register of u_rst_core_hard       ``tests/proof_second_stage.sv``
+   24     the outer encoder's stage enable stuck at 1  ``tests/proof_stage_enable.sv``
+   28     the second register of u_rst_core_hard       ``tests/proof_second_stage.sv``
           never reset
-   104    bit 3 of the FIFO read pointer inverted      ``tests/proof_read_pointer.sv``
+   106    bit 3 of the FIFO read pointer inverted      ``tests/proof_read_pointer.sv``
           wherever it is read
-   109    bank 0's request read enable stuck at 1      ``tests/unit_bist_xbar_tb.sv``
    ====== ============================================ ===================================
 
-The inverted first stage of mutant 16 makes the copy's synchronized report
+The inverted first stage of mutant 17 makes the copy's synchronized report
 1 at the first ring_clk edge after the ring reset, while its previous value
 is still 0, so the copy sees one report event that the release does not.
 The ring takes a report only while BUSY is 1, and BUSY rises only at the end
@@ -1801,24 +1818,23 @@ length of rst_n or on the frames. k-induction at depth 2 shows that
 ring_out, fault and every output into the core never differ.
 
 Release 2.2's hard reset also clears the sequencer's report, so the harness
-of mutant 27 holds a sequencer and its clock gate on each side, with the
+of mutant 28 holds a sequencer and its clock gate on each side, with the
 bank fail flags free. The copy's START into core_clk may then reach the
 gate's latch before the copy's hard reset falls, and the latch agrees again
 at the next low phase of core_clk, before the second edge in rst_n. The
-harness of mutant 23 frees the crossbar's self-test reads, which load both
-sides' read-data registers alike, and that of mutant 104 holds the port's
-word gates.
+harness of mutant 24 frees the crossbar's self-test reads, which load both
+sides' read-data registers alike, that of mutant 106 holds the port's word
+gates, and that of mutant 9 holds release 2.2's ring slave with the test's
+report and fail flags free.
 
-Mutant 109 makes bank 0's A_REN 1 in every cycle, so its read-data register
-loads in every cycle. The macro changes A_DOUT only on a read and the
-consumers select the register only in the cycle after a read, so no pin
-shows it. The crossbar's unit test sees bank 0's read enable and its
-read-data register differ in both seeds.
+The draw on the RTL before left control mutant 109 alive, bank 0's request
+read enable stuck at 1, which the draw of aa371ff does not hold; the
+crossbar's unit test still catches it.
 
-``make bist-proofs`` runs the four proofs on the copy and each again on a
-copy changed to alter the behaviour: the stage enable or the second register
-stuck at 0, the read pointer holding its stored value, and the report taken
-without BUSY as well as inverted. Each of these fails at an output, the
+``make bist-proofs`` runs the five proofs on the copy and each again on a
+copy changed to alter the behaviour: the stage enable, the second register
+or fifo_filled stuck at 0, the read pointer holding its stored value, and
+the report taken without BUSY as well as inverted. Each of these fails at an output, the
 last with BANKFAIL read after the spurious report. ``make bist-proofs``
 takes about 5.5 minutes, 3.6 of them for the search on the outer encoder's
 bad copy, and ``make bist-unit-tests`` about 1.5 minutes. Both run in
