@@ -951,10 +951,11 @@ The ECO's sign-off runs from the patched copy, where there is no lock to
 compare, so its lock check is not applicable (runs 011 and 018). The copy's
 limits file is the checkout's, which release 1.0's run compares with the
 lock and passes. The frozen table names the one removed start cell,
-u_core.u_ring._536_, by the name that synthesis of release 1.0 gave it (run
-011). The ECO script stops unless the cell that drives the fault register is
-the OR of the two sticky bits, so a rebuild that renamed the cell would fail
-there and not pass silently.
+u_core.u_ring._540_, by the name that synthesis of release 1.0 gives it on
+the RTL of commit aa371ff. The ECO script stops unless the cell that drives
+the fault register is the OR of the two sticky bits, and sign-off's frozen
+check fails when the name in the table matches no removed cell, so a
+rebuild that renames the cell fails there and does not pass silently.
 
 19. The 125 MHz grade
 =====================

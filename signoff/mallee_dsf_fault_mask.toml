@@ -27,8 +27,8 @@ gds   = "build/gds/mallee_dsf.gds"
 [frozen]
 start  = "../../../pnr/final.def"
 keep   = ["pins", "pin_order", "outline", "placement"]
-except = ["u_core.u_ring._536_"]
-reason = "u_core.u_ring._536_ is the OR of the two sticky bits that fed the fault register; the masked fault replaces its logic"
+except = ["u_core.u_ring._540_"]
+reason = "u_core.u_ring._540_ is the OR of the two sticky bits that fed the fault register; the masked fault replaces its logic"
 
 # -----------------------------------------------------------------------------
 # Targets of the ECO
