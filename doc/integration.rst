@@ -588,13 +588,13 @@ the rst_n pad to its first buffer. No sign-off check judges them.
 
 In releases 1.0 and 1.1 the core reset leaves u_rst_core through a chain of
 buffers that repair built, not through a planned tree. The worst recovery
-path, to a track encoder's parity ring, passes 27 rebuffer and load_slew
-buffers and takes 5.64 ns from the synchronizer's output to the RESET_B pin
-at the slow corner, with +3.18 ns of slack, by the router's own extraction
-of the layout made in run 007 (final DEF 28367f4c). The recovery is met.
-Release 2.0 gives each reset net a planned tree instead, whose longest chain
-is 22 buffers with +2.045 ns of recovery slack (run 014, mallee-DSF
-specification, section 19.7).
+path, to the crossbar's readout_load[0], passes 42 rebuffer, load_slew and
+max_cap buffers and takes 6.94 ns from the synchronizer's bypass mux to the
+RESET_B pin at the slow corner, with +1.885 ns of slack, by sign-off's timing
+of release 1.0's layout in run 026 (final DEF b74cc5ab). The recovery is
+met. Release 2.0 gives each reset net a planned tree instead, whose longest
+chain is 39 buffers with +1.571 ns of recovery slack by the router's timing
+(run 026, mallee-DSF specification, section 19.7).
 
 11.5 Scan patterns of release 2.0
 ---------------------------------

@@ -30,6 +30,12 @@ die and the height of the bank channels are fixed at RTL freeze, and join the
 specification's limits then. Section 19 describes the 125 MHz grade, a new
 layout of release 1.1 with core_clk and in_clk at 8.0 ns.
 
+Each figure below names the run that made it. Run 026 laid out all five
+releases again on the RTL of commit aa371ff, which keeps every register that
+rst_n alone resets off a soft reset's partly cleared state (section 11.3).
+The README's table of targets gives run 026's figures of each release, and a
+figure of an earlier run describes a layout that run 026 replaced.
+
 1. Data flow
 ============
 
@@ -1197,28 +1203,35 @@ buf_8 above, buf_16 higher), and the buffers are clustered in turn until the
 synchronizer's bypass mux drives eight or fewer. Repair then sizes the
 buffers and adds repeaters on the longer wires.
 
-.. table:: Reset trees (run 014)
+.. table:: Reset trees of release 2.0 (run 026, the router's report)
 
-   ====================== ====== ============= ============ ================
-   Net from               Loads  Planned       Buffers at   Longest chain
-                                 buffers       the end
-   ====================== ====== ============= ============ ================
-   u_rst_core.u_mux       2,309  331, 3 levels 472          22
-   u_rst_in.u_mux         597    87, 3 levels  105          13
-   u_rst_ring.u_mux       82     13, 2 levels  19           7
-   u_rst_core_hard.u_mux  24     3, 1 level    3            3
-   u_rst_in_hard.u_mux    6      none          4            4
-   ====================== ====== ============= ============ ================
+   ====================== ====== ============ ================
+   Net from               Loads  Buffers at   Longest chain
+                                 the end
+   ====================== ====== ============ ================
+   u_rst_core.u_mux       2,312  585          39
+   u_rst_in_data.u_mux    595    110          14
+   u_rst_ring.u_mux       82     22           8
+   u_rst_core_hard.u_mux  24     4            2
+   u_rst_in.u_mux         3      12           11
+   u_rst_in_hard.u_mux    6      6            6
+   ====================== ====== ============ ================
 
-The longest chain is 22 buffers, against 27 in release 1.0 and 45 with its
-steps at 8.0 ns. The worst recovery slack is +2.045 ns at slow, to the
-output register of track encoder 15, and the worst removal slack +0.405 ns
-at fast (run 014). The bound on rst_n of one core period is 8.0 ns.
+u_rst_in drives only the two reset-release registers of the input port and
+the first stage of u_rst_in_data, which takes the write side's 595 loads
+(section 11.3). The longest chain is 39 buffers, against 42 on the worst
+recovery path of release 1.0, whose reset net repair strings without a
+planned tree (mallee-DSF integration notes, section 11.4). The worst recovery
+slack is +1.571 ns at slow, to the parity ring of track encoder 9, and the
+worst removal slack +0.360 ns at fast, by the router's timing of run 026's
+layout. The bound on rst_n of one core period is 8.0 ns.
 
 The trees depend on the repeaters that repair adds on their long wires. On
 trial layouts of the grade that differed only in scan order or in the trees'
 buffer sizes (runs 014 and 016), the longest reset chain ranged from 22 to 47
-buffers and the recovery slack from +0.72 to +2.10 ns. Each met.
+buffers and the recovery slack from +0.72 to +2.10 ns, and run 026's trees of
+releases 2.0 to 2.2 have longest chains of 39 to 41 buffers with +1.018 to
++1.571 ns. Each met.
 
 19.8 Crossings
 --------------
