@@ -12,8 +12,11 @@ hold slack over the corners timed, overflow counts global-route edges, DRC
 counts router violations, and area is the standard-cell area in um2 without
 fill. Runs 013 to 019 are of the 125 MHz grade at 8.0 ns, runs 020 to 022
 of release 2.1, the grade with register clock gates, and runs 023 to 025 of
-release 2.2, release 2.1 with the banks' self-test. The records of runs
-017, 018, 021 and 024 also give the figures of the releases before them.
+release 2.2, release 2.1 with the banks' self-test. Run 026 laid out and
+signed off all five releases again with the soft-reset scheme, and run 027
+judged release 1.1 again; their rows give release 2.2's and release 1.1's
+figures. The records of runs 017, 018, 021, 024 and 026 also give the
+figures of the releases before them.
 
 .. table:: Runs
 
@@ -45,4 +48,6 @@ release 2.2, release 2.1 with the banks' self-test. The records of runs
    023   GDS and checks, release 2.2  bcbe490      +0.363  0     +0.131   2        0     873,331   023_bank_self_test.rst
    024   make signoff, 1.0 to 2.2     fbe6167      +0.363  0     +0.131   2        0     873,331   024_make_signoff.rst
    025   release bars, release 2.2    fbe6167      +0.363  0     +0.131   2        0     873,331   025_release_bars_2_2.rst
+   026   make signoff, soft reset     2f16492      +0.138  0     +0.114   1        0     872,429   026_soft_reset.rst
+   027   sign-off, release 1.1 again  4cfe3ca      +1.174  0     +0.134   --       0     844,797   027_fault_mask_frozen.rst
    ===== ============================ ============ ======= ===== ======== ======== ===== ========= ================================
